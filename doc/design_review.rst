@@ -1,0 +1,228 @@
+.. ======================================================================
+.. design_review.rst  review findings, fixes and covering tests
+.. ======================================================================
+
+===================
+REOC design review
+===================
+
+1. Findings
+===========
+
+The architecture was reviewed once, on its first version and before any
+design work, by reviewers who had no part in it and were given only the
+requirements and the architecture. Every finding was shown with a failing
+case, and every fix is part of the REOC design specification and the
+REOC interface specification. DR-1 to DR-12 are the findings of the review,
+and DR-13 to DR-23 are its lesser points.
+
+Bench runs are named by their ``+test`` plusarg on the top-level testbench.
+Implementation items are covered by run records in runs/. A cover marked
+*not yet run* or *not yet written* does not exist in this version.
+
+The following table lists the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - No.
+     - Failing case
+     - Sev.
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - The slot count was taken from requests, so it slipped in a slot
+       without requests (a TDD uplink slot, or no PDSCH). A ZP CSI-RS with
+       period 10 and offset 5 was missed in slot 5 after uplink slot 4, and
+       after a reset the count started at an arbitrary slot.
+     - high
+     - ``req_slot`` strobes every slot with ``req_sfn`` and
+       ``req_slot_num``. The compile of slot k+1 starts at the strobe of
+       slot k and evaluates periodicity on the number of slot k+1.
+     - ``periodicity`` (strobes without requests, periodic patterns over a
+       frame, against the reference model)
+   * - DR-2
+     - 26 words hold 3,328 subcarriers and a 275-PRB carrier 3,300. Bits 100
+       to 127 of word 25 were never set, so with no patterns ``mask_count``
+       gave 128 instead of 100. Narrower carriers failed the same way in their
+       last word.
+     - high
+     - ``n_prb`` for each carrier. The union sets every subcarrier at or
+       above 12 x ``n_prb`` in pass 0, and bitmap bits at or above ``n_prb``
+       read as 0.
+     - ``carrier_edge`` (``n_prb`` 275 and 273 with no patterns, word 25
+       counts 100 and 76, symbol counts 3,300 and 3,276)
+   * - DR-3
+     - After a core reset the first slot read a buffer that was never
+       compiled (X in RTL, random in gates) with ``mask_valid`` high. A strobe
+       during a compile served a half-written buffer.
+     - high
+     - Each buffer has a state and a slot number, cleared by core reset. A
+       request without a ready buffer gets the not-ready response, and a
+       strobe during a compile abandons it.
+     - ``first_cycle`` (request in the first cycle after core reset) and
+       ``strobe_spacing`` (two strobes 200 cycles apart)
+   * - DR-4
+     - A core reset inside a descriptor packet left the distributor taking
+       payload words as headers (a bitmap word decoded as carrier 7, length
+       240), which wrote into the shadow banks of other carriers with no way
+       to recover the framing.
+     - high
+     - ``desc_first`` marks every header. After a reset, words are discarded
+       up to the next header, and the cut carrier refuses a commit until it
+       is rewritten. ``desc_ready`` is forced low by the asynchronously
+       asserted reset.
+     - ``core_reset`` (reset inside a packet with traffic continuing, then a
+       commit) and ``packets``
+   * - DR-5
+     - The core was sized from the synthesized area at 52%, but 52% is
+       counted on the routed database. Scan flops (``SDFHx1`` 0.3645 against
+       ``DFFHQNx1`` 0.2916 um2), the clock tree, repair and SRAM hold buffers
+       bring it to 57 to 61%.
+     - high
+     - Core area = (synthesized area x 1.1 x 1.2 + taps + macros) / 0.52. The
+       first full pass sets the utilization expected at placement.
+     - First synthesis and first full pass records in runs/, utilization at
+       placement and after routing (*not yet run*)
+   * - DR-6
+     - A commit swapped the descriptor banks and the readout's group bitmaps
+       on the same strobe, but the compile runs one slot ahead. The slot after
+       a commit had old patterns with new groups (672 REs wrongly withheld in
+       one case).
+     - high
+     - The banks swap at the strobe before its compile. Each buffer takes its
+       own copy of the group bitmaps at the start of its compile, and the
+       readout uses the copy of the buffer it reads.
+     - ``commit_swap`` (commit in the last cycle before a strobe, a pattern
+       moved between the always-on set and group 1 both ways, slots n and
+       n+1 checked)
+   * - DR-7
+     - Descriptor writes between a commit and its swap tore the pending
+       image, or, with ``desc_ready`` held low, stalled the shared link for
+       up to a slot (530,000 cycles at 30 kHz) on all carriers. After a swap
+       the shadow held an image two commits old.
+     - medium
+     - L1 control writes a complete image before each commit. A packet for a
+       carrier between its commit and the swap is discarded whole and
+       counted, so the link keeps flowing.
+     - ``packets`` (a packet in that window is discarded and counted, and the
+       committed image is used intact)
+   * - DR-8
+     - The top's core logic left reset two edges before the partitions, so a
+       request taken at the top in the first cycle after reset was dropped at
+       the partition.
+     - medium
+     - The whole ``clk_core`` domain leaves reset on one edge. The first
+       request served is the one sampled at the 5th edge after
+       ``rst_core_n`` rises.
+     - ``first_cycle`` (requests on that edge and the one before) and
+       ``core_reset``
+   * - DR-9
+     - With slots of 364 requests back to back, the compile (up to 786 cycles)
+       could not finish before its slot was read, so the readout rate could
+       not be reached as it was defined.
+     - medium
+     - Strobes of a carrier are at least 1,024 cycles apart, and the rate is
+       measured over each slot's 364 back-to-back requests. Closer strobes
+       give not-ready responses.
+     - ``workload`` (``readout_words_per_cycle``) and ``strobe_spacing``
+   * - DR-10
+     - The union counted words before the pass 1 OR at the macro pins, so a
+       pattern overlapping across passes was counted twice (108 occupied REs
+       where 88 is right).
+     - medium
+     - The final word is counted in the channel from the value driven to
+       ``wd_in``, and symbol counts add up those.
+     - ``passes`` (overlapping patterns in both passes, word and symbol
+       counts checked)
+   * - DR-11
+     - M6 straps must cross every vertical macro pin edge, so a 3 um strap
+       clearance on all layers left channels A and B unfed, or fed from M5 at
+       about 2.3% drop.
+     - medium
+     - The clearance applies to M5 straps and power vias only. M6 straps
+       cross the pin edges unbroken.
+     - Partition IR and DRC runs, with detailed-route shorts at the pin
+       edges, in runs/ (*not yet run*)
+   * - DR-12
+     - With 4 or 5 lanes, which the requirements accept, a twelve-pattern
+       slot needs three passes and over 1,100 cycles against 799.
+     - medium
+     - The compile time is given as a function of ``LANES``, which is set in
+       6 to 8, and 6 is chosen.
+     - First synthesis record of the ``LANES`` choice (*not yet run*) and
+       ``workload`` (``compile_cycles``)
+   * - DR-13
+     - A symbol above 13 or a word above 25 aliased to a real word (s = 1,
+       w = 26 read s = 2, w = 0).
+     - low
+     - Such requests get the not-ready response.
+     - ``strobe_spacing`` (requests out of range)
+   * - DR-14
+     - ``req_start + req_length`` overflows 4 bits (13 + 4 wraps to 1).
+     - low
+     - The change order takes the sum in 5 bits.
+     - Change-order bench (*not yet written*)
+   * - DR-15
+     - The SRAM write and chip enables come from scanned flops, so shifting
+       wrote random data into the memories.
+     - low
+     - The SRAM wrappers gate both enables with ``scan_en``.
+     - Scan shift simulation (*not yet written*) and the SRAM wrapper RTL
+   * - DR-16
+     - Holding ``scan_en`` by case analysis in the flow leaves shift paths
+       through clock gates untimed there.
+     - low
+     - The flow's constraints leave ``scan_en`` free. Only sign-off holds
+       it.
+     - ``shift`` mode constraints of the flow
+   * - DR-17
+     - Change-order flops flip a chain's polarity (``SDFHx1`` has only QN)
+       and appear as new clock sinks in the frozen clock-tree check.
+     - low
+     - Flops are added in pairs or with an inverter, and the ``[frozen]``
+       check lists them as added sinks.
+     - Change-order ECO run (*not yet run*)
+   * - DR-18
+     - A top register that drives a partition pin without a matched clock
+       arrival needs about ten hold buffers a bit at FF.
+     - low
+     - Such registers are clocked at the pin's arrival plus the partition's
+       insertion delay.
+     - Clock tree balancing in the first full pass record (*not yet run*)
+   * - DR-19
+     - The lanes hold 2 x ``LANES`` = 12 patterns, and what a thirteenth
+       pattern does was not specified.
+     - low
+     - The image holds exactly twelve patterns. A write to pattern slot 12 is
+       outside the 112-word image, fails the address check, and is discarded
+       and counted.
+     - ``packets``
+   * - DR-20
+     - The outcome of a core reset shorter than two ``pclk`` periods during
+       an APB write was not specified.
+     - low
+     - The REOC interface specification, section 7.1, specifies that the
+       access is carried out after the reset on the reset state, and that
+       every core register write can be repeated.
+     - ``apb_reset``, ``core_reset``
+   * - DR-21
+     - The distributor's skid buffer had to cover the words in flight behind
+       a registered ``desc_ready``.
+     - low
+     - None needed. ``desc_ready`` falls only in reset, and then at once with
+       the reset, so no word is in flight.
+     - ``core_reset``
+   * - DR-22
+     - Slacks on SRAM paths rest on a typical-only view.
+     - low
+     - The SRAM instances are derated by 10%, and their slacks are reported
+       as estimates.
+     - Timing reports in runs/, marked as estimates (*not yet run*)
+   * - DR-23
+     - The top IR run fed the mesh at single points rather than at the bump
+       pads.
+     - low
+     - The top IR run feeds the M9 mesh at the bump pads.
+     - Top IR run (*not yet run*)

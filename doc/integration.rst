@@ -1,0 +1,231 @@
+.. ======================================================================
+.. integration.rst  notes for chip integration of reoc_top
+.. ======================================================================
+
+=======================
+REOC integration notes
+=======================
+
+1. Block
+========
+
+``reoc_top`` is delivered as one hard macro in ASAP7, about 325 x 850 um, with
+eight hardened ``reoc_part`` partitions inside. It takes symbol requests from
+FFT timing and descriptors from L1 control on its west edge, and drives mask
+words to the RE demapper on its east edge. Its function, ports and registers
+are given in the REOC interface specification, and its design in the REOC
+design specification.
+
+No level has been implemented or signed off in this version. The size, the
+power and every figure that rests on them are estimates, and the hand-off
+views of section 8 do not exist yet.
+
+2. Instantiation
+================
+
+The block has no parameters. Carrier c occupies the slice ``[c*W +: W]`` of
+every per-carrier bus. The port list and widths are in the REOC interface
+specification, section 2.1. An instance is connected as follows.
+
+.. code-block:: verilog
+
+   reoc_top u_reoc (
+       .clk_core     (clk_core),
+       .rst_core_n   (rst_core_n),
+       .pclk         (pclk),
+       .presetn      (presetn),
+
+       .req_valid    (req_valid),
+       .req_slot     (req_slot),
+       .req_sfn      (req_sfn),
+       .req_slot_num (req_slot_num),
+       .req_symbol   (req_symbol),
+       .req_word     (req_word),
+       .req_rm_sel   (req_rm_sel),
+       .req_start    (req_start),
+       .req_length   (req_length),
+
+       .desc_valid   (desc_valid),
+       .desc_first   (desc_first),
+       .desc_data    (desc_data),
+       .desc_ready   (desc_ready),
+
+       .mask_valid   (mask_valid),
+       .mask_word    (mask_word),
+       .mask_count   (mask_count),
+
+       .apb_psel     (apb_psel),
+       .apb_penable  (apb_penable),
+       .apb_pwrite   (apb_pwrite),
+       .apb_paddr    (apb_paddr),
+       .apb_pwdata   (apb_pwdata),
+       .apb_prdata   (apb_prdata),
+       .apb_pready   (apb_pready),
+       .apb_pslverr  (apb_pslverr),
+
+       .scan_en      (scan_en),
+       .scan_in      (scan_in),
+       .scan_out     (scan_out)
+   );
+
+``req_start`` and ``req_length`` must be connected and driven with every
+request from the first delivery, because the change-order revision reads
+them. The base revision ignores them.
+
+The following table gives where the pins are placed.
+
+===========================  ======================================  ======
+Ports                        Position                                Pins
+===========================  ======================================  ======
+``req_*`` of carrier c       west edge, at partition c's height      38
+Clocks and resets            west edge                               4
+``desc_*``                   west edge                               67
+``apb_*``, ``scan_*``        west edge, south end                    150
+``mask_*`` of carrier c      east edge, at partition c's height      137
+===========================  ======================================  ======
+
+3. Clocks
+=========
+
+The block has two clocks, as the following table gives. They are
+asynchronous to each other, and all crossings between them are inside the
+block.
+
+============  ================  ===========  ======================================
+Clock         ``func``          ``shift``    Drives
+============  ================  ===========  ======================================
+``clk_core``  1.06 GHz          100 MHz      requests, descriptors, masks, compile
+``pclk``      200 MHz           100 MHz      APB
+============  ================  ===========  ======================================
+
+The block is timed with 28 ps setup and 8 ps hold uncertainty, which must
+cover the jitter of the clocks delivered to its pins. Its Liberty view gives
+the insertion delay from each clock pin to the port registers. The chip's
+clock tree must balance the registers that drive or receive the block's ports
+against the mean of that insertion, because every port budget is counted from
+the mean clock arrival at the block's port registers.
+
+4. Resets
+=========
+
+``rst_core_n`` and ``presetn`` are asynchronous and active low. They are
+synchronized inside the block, so each can be asserted and released at any
+time, and each can be used alone. The clock of the domain must run while its
+reset is low, because the logic behind the synchronizers has a synchronous
+reset. ``rst_core_n`` should stay low for at least two ``pclk`` periods
+(10 ns), so that the ``CORE`` bit and the APB side see it. The effect of
+each reset at the ports is given in the REOC interface specification,
+section 7.
+
+``desc_ready`` has a combinational path from ``rst_core_n``, so it falls
+asynchronously when the core reset is asserted. L1 control must treat that
+fall as the end of the transfer in progress and start again with a header
+after the reset.
+
+After a core reset no carrier has an active image, and every request gets
+the not-ready response (all ones, count 0) until a compile has completed.
+When L1 control commits an image before the strobe of slot k, slot k is still
+not ready, and slot k+1 is the first slot served.
+
+5. Boundary constraints
+=======================
+
+The port budgets of the top level are given in the REOC design
+specification, section 5.3. The logic outside the block may use the budget
+of each port, counted from the mean clock arrival at the block's port
+registers. The minimum delay at every port is 0, so the outside logic must
+not change a block input earlier than the clock edge and may not depend on a
+block output before it. Inputs are characterized with a
+``BUFx2_ASAP7_75t_L`` driver and outputs with a 10 fF load, which the chip's
+drivers and loads must not exceed.
+
+``rst_core_n`` and ``presetn`` are asynchronous inputs. The block bounds their
+paths inside, and the chip must only deliver them free of glitches.
+``scan_en`` is static in ``func``.
+
+6. Operating rules
+==================
+
+The block relies on the rules in the following table, which the chip must
+keep. The right column gives what the block does when a rule is broken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Rule
+     - Outcome when broken
+   * - ``req_slot`` of every carrier strobes at the start of every slot,
+       downlink or not, with ``req_sfn`` and ``req_slot_num`` of the slot
+       that opens.
+     - Periodic patterns are compiled for the wrong slot, and requests get
+       not-ready responses.
+   * - Strobes of one carrier are at least 1,024 ``clk_core`` cycles apart.
+     - The running compile is abandoned, ``OVERRUN`` is set, and the
+       abandoned slot gets not-ready responses.
+   * - Requests ask only for the current slot, symbol 0 to 13 and word 0 to
+       25, at most one per cycle and carrier.
+     - Not-ready response and ``NOT_READY`` set.
+   * - Every image is written complete, all 112 words, before its COMMIT.
+     - The block checks only that a WRITE from address 0 has completed since
+       the last swap, reset or cut WRITE. Words that were not rewritten keep older
+       contents, which may be from an image two commits old or, after a
+       reset, undefined.
+   * - No packet is sent for a carrier between its COMMIT and the next
+       strobe.
+     - The packet is discarded whole and counted in ``DESC_ERROR_COUNT``.
+   * - A change meant for slot k+1 is committed before the strobe of slot k.
+     - It applies one slot later.
+   * - After a core reset, all eight images are written and committed again.
+     - The carrier gives not-ready responses.
+   * - ``scan_en`` is low in functional operation.
+     - The SRAMs are neither read nor written, and the masks are wrong.
+
+7. Power and routing
+====================
+
+The block has one supply, VDD and VSS. Its M8 and M9 mesh is fed at bump
+pads on M9, and the whole static IR drop limit of 3% is used inside the
+block (REOC design specification, section 9.1). The drop of the package and
+the bumps is outside that limit and must be budgeted by the chip.
+
+The block uses M1 to M7 for signals and M8 and M9 for its mesh, so no chip
+signal may be routed over it. For IR analysis each ``fakeram_256x128`` macro
+is taken at 4.5 mW and each ``fakeram_256x64`` at 2.5 mW, 184 mW for the 48
+macros. The power of the whole block comes from the testbench's ``workload``
+run, which has not been run yet.
+
+8. Hand-off views
+=================
+
+The Makefile builds every view from a clean checkout. The following table
+lists the views, which are delivered for the base revision and for the
+change-order revision, together with the ECO script.
+
+=============  ==========  =============================  =================================
+View           Format      Levels                         Note
+=============  ==========  =============================  =================================
+Layout         GDS         ``reoc_top``                   partitions included
+Abstract       LEF         ``reoc_top``, ``reoc_part``    pins, blockages, supply pins
+Timing         Liberty     ``reoc_top``, ``reoc_part``    one file per corner, SS, TT, FF
+Netlist        Verilog     ``reoc_top``, ``reoc_part``    routed, ECO included
+Parasitics     SPEF        ``reoc_top``, ``reoc_part``    the kit's single RC set
+Constraints    SDC         ``reoc_top``, ``reoc_part``    ``func`` and ``shift``
+=============  ==========  =============================  =================================
+
+Each Liberty view is written in a session with a single corner, from
+constraints without a driving cell on the clock ports, so that the clock
+pin's driver is not counted into every arc. The SRAM arcs inside the block
+rest on the kit's typical-only SRAM view, so their figures in every corner
+are estimates.
+
+9. Test
+=======
+
+The block has 34 scan chains, four for each partition and two for the top,
+numbered as in the REOC interface specification, section 2.2. In ``shift``
+both clocks run at 100 MHz with ``scan_en`` high. Every flop inverts the chain
+data, because the scan flop has only a QN output, and the pattern generator
+must account for it. While ``scan_en`` is high no SRAM is enabled, so the
+memories keep their contents through a shift. The SRAMs are not on the
+chains, and the block has no memory built-in self-test.

@@ -1,0 +1,674 @@
+.. ======================================================================
+.. specification.rst  REOC design, floorplan and clocking
+.. ======================================================================
+
+==========================
+REOC design specification
+==========================
+
+1. Design
+=========
+
+The resource-element occupancy compiler (REOC) builds, for each of eight
+downlink component carriers of a 5G handset modem, the mask of resource
+elements that PDSCH must not use in a slot. It serves the mask to the RE
+demapper as one 128-subcarrier word per cycle and carrier. The block is
+implemented in ASAP7 at 1.06 GHz as eight identical hardened partitions, one
+for each carrier and each sized for a 275-PRB carrier, under a top level.
+
+What is seen at the ports and registers is given in the REOC interface
+specification. This document gives the design behind it: units, pipeline,
+memories, floorplan, clocks, resets, test and power.
+
+1.1 Names
+---------
+
+The RTL, constraints, flow scripts and sign-off configurations use the names
+in the following table.
+
+=====================================  ========================================
+Item                                   Name
+=====================================  ========================================
+Partition, module and sign-off level   ``reoc_part``
+Top, module and sign-off level         ``reoc_top``
+Partition instances                    ``gen_carrier[c].u_part``, c = 0 to 7
+Core clock, 943.3 ps                   ``clk_core``
+APB clock, 5 ns, asynchronous          ``pclk``
+Core reset, APB reset                  ``rst_core_n``, ``presetn``
+Modes                                  ``func``, ``shift`` (scan shift)
+Sizing parameter of ``reoc_part``      ``LANES`` = 6
+=====================================  ========================================
+
+The partition is instantiated with no parameter override.
+
+1.2 Main figures
+----------------
+
+The following table gives the targets that size the design, with the value
+that the design is built for.
+
+=========================================  ==============  ==================
+Figure                                     Target          Design
+=========================================  ==============  ==================
+``clk_core`` at SS, 0.63 V, 100 C          1.06 GHz        943.3 ps period
+Request latency, top pins to top pins      9 cycles        8 cycles
+Compile of a twelve-pattern slot           799 cycles      786 cycles
+Readout rate per carrier                   1 word/cycle    1 word/cycle
+=========================================  ==============  ==================
+
+A partition is estimated at 27,000 standard cells and six SRAM macros, and the
+top at 12,000 cells, about 228,000 cells and 48 macros in all.
+
+2. Function
+===========
+
+2.1 Partition units
+-------------------
+
+Each partition contains the units in the following table, one module per
+file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Unit
+     - Module
+     - Function
+   * - Descriptor banks
+     - ``reoc_desc_bank``
+     - Two 256x64 SRAMs (D0, D1) hold the active and the shadow configuration
+       image. Packets are framed by ``desc_first``, checked and written into
+       the shadow. A COMMIT marks the shadow for a swap at the next
+       ``req_slot``, which takes place before that strobe's compile starts.
+   * - Sequencer
+     - ``reoc_sequencer``
+     - Forms the number of the slot to compile, decides from each pattern's
+       symbol bitmap and periodicity which patterns are on each symbol,
+       loads the lane contexts and runs the passes.
+   * - Expander lanes
+     - ``reoc_lane`` (``LANES`` instances)
+     - Each lane holds two pattern contexts, one for each pass, and delivers
+       one 128-subcarrier segment per cycle. The PRB bitmap window is
+       expanded to subcarriers and ANDed with a 12-subcarrier RE pattern,
+       which forms combs and FD-CDM groups.
+   * - Union
+     - ``reoc_union``
+     - ORs the lanes, sets every subcarrier at or above 12 x ``n_prb``, and
+       drives the write bus with the symbol, word and pass of each word.
+   * - Mask buffer
+     - ``reoc_mask_buffer``
+     - Four 256x128 SRAMs form two slot buffers. Pass 1 is merged into pass 0
+       by read-modify-write, and the free REs of every final word and symbol
+       are counted. Each buffer keeps its state (empty, compiling, ready), the
+       slot number it holds and its own copy of the two rate-match group
+       bitmaps.
+   * - Readout
+     - ``reoc_readout``
+     - Request pipeline, override expansion from the group bitmaps of the
+       buffer being read, OR, 128-bit popcount and output register.
+
+2.2 Top units
+-------------
+
+The top contains the units in the following table. They are placed in the
+west and east columns of section 4.6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Unit
+     - Module
+     - Function
+   * - APB slave
+     - ``reoc_apb_slave``
+     - APB3 slave with the ``pclk`` registers (``ID``, ``SCRATCH``, ``CORE``)
+       and the ``pclk`` side of the core register handshake.
+   * - Core register file
+     - ``reoc_core_regs``
+     - ``STATUS``, counters, ``COMPILE`` and ``SYMBOL_COUNT`` registers of
+       every carrier, fed by the partitions' ``stat_*`` ports.
+   * - Crossings
+     - ``reoc_sync2``
+     - Two-flop synchronizers of the request and the acknowledge
+       (section 7).
+   * - Reset synchronizers
+     - ``reoc_reset_sync``
+     - ``rst_core_n`` to ``clk_core``, ``presetn`` to ``pclk``, and
+       ``rst_core_n`` to ``pclk`` for the ``CORE`` bit (section 6).
+   * - Descriptor distributor
+     - ``reoc_desc_dist``
+     - Input register of the descriptor link, ``desc_ready``, discard of
+       words up to the next header after a reset, and steering of each
+       packet to the carrier named in its header.
+   * - Carrier stages
+     - ``reoc_req_stage``, ``reoc_mask_stage``
+     - Input register of ``req_*`` in the west column and output register of
+       ``mask_*`` in the east column, one of each for every carrier.
+
+2.3 Compile schedule
+--------------------
+
+A slot has 14 symbols of 26 words, 364 words in all. Every lane takes one
+pattern in each pass, so a slot of twelve patterns needs
+P = ceil(12 / ``LANES``) passes, and the lanes hold 2 x ``LANES`` pattern
+contexts. Pass 0 writes every word. Pass 1 reads each word, ORs its lanes
+into it and writes it back. Even words are held in one SRAM of the buffer and
+odd words in the other. The OR is placed between ``rd_out`` and ``wd_in`` in
+the channel beside the macros, so each SRAM alternates between read and write
+and the pair takes one word per cycle. The pass 1 contexts are loaded into
+the lanes' shadow registers during pass 0.
+
+Before pass 0 the sequencer reads six words (the header and five bitmap
+words) of each pass 0 pattern from the active bank, which has a single port.
+The compile therefore takes 6 x ``LANES`` + 364 x P + F cycles from the
+strobe, where F is the pipeline fill and drain, at most 22 cycles. The
+periodicity of all patterns is decided by a bit-serial remainder over the
+17-bit absolute slot number. It takes 17 cycles and overlaps the context
+load, so no divider is needed.
+
+The following table gives the worst case at ``LANES`` = 6, with all twelve
+patterns on every symbol.
+
+=============================================  ===========
+Phase                                          Cycles
+=============================================  ===========
+Pass 0 contexts, six patterns of six words     36
+Pass 0                                         364
+Pass 1, contexts loaded during pass 0          364
+Pipeline fill and drain, at most               22
+Total, against a bound of 799                  786
+=============================================  ===========
+
+The following table applies the same count to the lane counts that the
+requirements accept.
+
+=========  ========  ==============  ================  ============
+``LANES``  Passes    Context load    Worst compile     Within 799
+=========  ========  ==============  ================  ============
+4          3         24              1,138             no
+5          3         30              1,144             no
+6          2         36              786               yes
+7          2         42              792               yes
+8          2         48              798               yes
+=========  ========  ==============  ================  ============
+
+Only 6 to 8 lanes meet the bound. With 4 or 5 lanes the lanes also hold fewer
+than twelve contexts, so their figures are lower bounds. ``LANES`` = 6 is chosen because the lanes are the
+largest logic of the partition and six is the smallest count that meets the
+bound. The configuration image holds exactly 2 x ``LANES`` = 12 patterns.
+
+2.4 Slot sequence
+-----------------
+
+The compile of slot k+1 starts at the ``req_slot`` of slot k and evaluates
+periodicity on the number of slot k+1. Compiles alternate between the two
+buffers. A compile writes the buffer that slot k-1 used, and its first write
+comes at least 36 cycles after the strobe, after the last request for slot
+k-1 has passed the SRAM read (edge 4 of section 2.5).
+
+Strobes of one carrier must be at least 1,024 cycles apart, which leaves
+238 cycles after the worst compile. Real numerologies space slots at least
+100 times further apart (125 us, about 132,000 cycles, at 120 kHz). A strobe
+that arrives during a compile abandons it, and the abandoned slot gets
+not-ready responses as given in the REOC interface specification, section 5.3.
+
+A commit received before the ``req_slot`` of slot k applies from slot k+1, to
+patterns and groups together. This holds because the banks swap at the strobe
+before its compile starts, and every buffer takes its own copy of the group
+bitmaps when its compile starts. The readout uses the copy of the buffer that
+it reads.
+
+2.5 Request pipeline
+--------------------
+
+The bound is 9 cycles from the top's west pins to its east pins. The
+following table counts ``clk_core`` edges from the edge t at which the top
+samples the request.
+
+======  =======  =========  ==================================================
+Edge    Time     Level      Register and the logic in front of it
+======  =======  =========  ==================================================
+1       t        top        input register, west column
+2       t + 1    partition  input register, west edge
+3       t + 2    partition  address and bank register beside the mask macros
+                            (address 13*s + w/2, range check), override
+                            window select
+4       t + 3    partition  SRAM read inside the macro, override window
+                            register
+5       t + 4    partition  read register, after the even/odd and buffer mux
+                            and the OR with the expanded override
+6       t + 5    partition  popcount register
+7       t + 6    partition  output register, east edge
+8       t + 7    top        output register, east column
+9                           reserve, not used
+======  =======  =========  ==================================================
+
+The RE demapper samples the response at edge t + 8, a latency of 8 cycles.
+The change order adds no edge (section 10).
+
+3. Memories
+===========
+
+Every SRAM is a macro of the kit behind a project wrapper
+(``reoc_sram_256x64``, ``reoc_sram_256x128``). The following table lists the
+macros of one partition.
+
+=========  ====================  ============  =====  ==========  ===================
+Macro      Master                Size (um)     Count  Words used  Use
+=========  ====================  ============  =====  ==========  ===================
+D0, D1     ``fakeram_256x64``    16.72 x 42    2      112 of 256  descriptor banks
+M0 to M3   ``fakeram_256x128``   16.72 x 84    4      182 of 256  mask buffer
+=========  ====================  ============  =====  ==========  ===================
+
+The macros of one partition cover 7,022 um2. Buffer 0 is {M0, M1} and
+buffer 1 is {M2, M3}, the first of each pair holding the even words. Word
+(s, w) of a buffer is at address 13*s + w/2 of the SRAM for w mod 2, which
+uses addresses 0 to 181. The instances are ``u_desc_bank/u_bank0/u_macro``,
+``u_desc_bank/u_bank1/u_macro`` and ``u_mask_buffer/u_m0/u_macro`` to
+``u_m3/u_macro``.
+
+All signal pins are on the macro's west edge on M4 at a pitch of 0.288 um.
+Read data lies from 0 to 37 um above the macro's south edge, write data from
+39 to 76 um, and address, enables and clock from 78 to 84 um. Orientation MY turns
+the pin edge to the east.
+
+The kit's Liberty view of these macros exists only at the typical corner
+(0.7 V, 25 C). Their instances are derated by 10% instead of 5%, and every
+slack on a path to or from an SRAM is reported as an estimate.
+
+Clock gates use ``ICGx1_ASAP7_75t_L`` behind ``reoc_clock_gate``, in the
+lanes, the union, the lanes' shadow contexts and the buffers' group bitmap
+copies.
+
+4. Floorplan
+============
+
+No synthesis has been run for this version. Every size in this section rests
+on an estimate of the synthesized area and will be replaced by the first
+synthesis record in runs/.
+
+4.1 Partition size
+------------------
+
+The core is 92 um high, because the macros are 84 um tall and are placed 4 um
+from the north and south edges. Utilization is 52%, counted as standard cells,
+taps and macros over the core area on the routed database. Scan flops
+(``SDFHx1``, 0.3645 um2 against 0.2916 um2 for ``DFFHQNx1``) add about 10% to
+the synthesized cell area, and the clock tree, timing repair and SRAM hold
+buffers about 20% more. The core area is therefore
+
+    (synthesized area x 1.1 x 1.2 + taps + 7,022 um2) / 0.52
+
+The following table applies it to the estimate.
+
+==================================================  ============
+Term                                                Area (um2)
+==================================================  ============
+Synthesized standard cells, estimate                5,100
+After scan, x 1.1                                   5,610
+After clock tree, repair and hold buffers, x 1.2    6,732
+Taps and end caps, about 7,500 of 0.0146 um2        110
+Macros                                              7,022
+Sum                                                 13,864
+Core area, sum / 0.52                               26,660
+==================================================  ============
+
+At a height of 92 um the core is about 290 um wide, an aspect ratio of
+3.2:1. The first full pass gives the utilization to expect at placement.
+
+4.2 Partition regions
+---------------------
+
+Regions run west to east in data-flow order, as the following table gives.
+The x ranges are for a 290 um core and move with the first synthesis.
+
+==================  ============  ===============================================
+Region              x (um)        Contents
+==================  ============  ===============================================
+West interface      0 to 10       pins, input and status registers, clock and
+                                  reset entry
+Descriptor banks    10 to 27      D0 over D1
+Sequencer           27 to 47      slot and symbol control, context load
+Lanes               47 to 127     one horizontal band of about 15 um per lane
+Union               127 to 142    OR tree, carrier edge, pass control, write bus
+Mask buffer         142 to 241    M0, channel A, M1, M2, channel B, M3
+Readout             241 to 290    group bitmaps of both buffers, override, bank
+                                  mux, popcount, output registers, pins
+==================  ============  ===============================================
+
+4.3 Macro placement
+-------------------
+
+The following table gives the macro positions. The flow snaps them to the
+placement grid.
+
+=======  ==================  ==========  ======  ================
+Macro    x (um)              y (um)      Orient  Pin edge faces
+=======  ==================  ==========  ======  ================
+D0       10.00 to 26.72      46 to 88    MY      east, sequencer
+D1       10.00 to 26.72      4 to 46     MY      east, sequencer
+M0       142.00 to 158.72    4 to 88     MY      east, channel A
+M1       174.72 to 191.44    4 to 88     R0      west, channel A
+M2       191.44 to 208.16    4 to 88     MY      east, channel B
+M3       224.16 to 240.88    4 to 88     R0      west, channel B
+=======  ==================  ==========  ======  ================
+
+M1 and M2 are placed back to back. Channel A (158.72 to 174.72 um) holds the
+pin edges of M0 and M1, and channel B (208.16 to 224.16 um) those of M2 and
+M3. Each channel holds its macros' address, write data and enable registers,
+the pass 1 OR, the word popcount and the even/odd read mux. Rows narrower
+than 14 um get no taps, so no channel is narrower than that, and both are
+16 um wide. The write bus
+crosses M0 to M2 on M6, and channel A's read bus crosses M1 to M3 on M6.
+
+The pin edges are the densest part of the partition, with 267 pins on each
+84 um edge. Detailed-route shorts gather at such pin edges under the power
+straps while global routing reports no overflow (ISPD 2015 Detailed
+Routing-Driven Placement Contest, section 1). No M5 strap or power via is
+placed within 3 um of a macro pin edge (the west edge of an R0 macro, the east
+edge of an MY one). The M6 straps run east to west over the pin edges
+unbroken and feed the channels. Soft blockages limit cell density in the
+mouths of the channels, and every floorplan trial is judged by the
+detailed-route shorts at the pin edges as well as by overflow.
+
+4.4 Partition pins
+------------------
+
+The partition's inputs and outputs are registered at its edge. The following
+table counts the pins of each edge from the port list in the REOC interface
+specification, section 9.
+
+=========  =====================================================  ======
+Edge       Ports                                                  Pins
+=========  =====================================================  ======
+West       ``clk_core``, ``rst_core_n``                           2
+West       ``req_*``, including 8 change-order pins               38
+West       ``desc_valid``, ``desc_first``, ``desc_data``          66
+West       ``desc_ready``                                         1
+West       ``stat_*``                                             38
+West       ``scan_en``, ``scan_in``, ``scan_out``                 9
+East       ``mask_valid``, ``mask_word``, ``mask_count``          137
+North      none                                                   0
+South      none                                                   0
+=========  =====================================================  ======
+
+The west edge has 154 pins in 92 um, an average pitch of 0.60 um, and the
+east edge 137 pins, 0.67 um. The ``mask_*`` pins are spread along the east
+edge in bit order. Room is kept beside ``req_symbol`` for ``req_start`` and
+``req_length``, which the change order reads.
+
+4.5 Top size
+------------
+
+The eight partitions are stacked north to south, all R0, with plain 12 um
+channels between them. The following table derives the die size.
+
+=====================================================  ===========
+Term                                                   um
+=====================================================  ===========
+West column                                            20
+Partition width                                        290
+East column                                            12
+Width, rounded                                         325
+Eight partitions of 92 um                              736
+Seven channels of 12 um                                84
+North and south end bands, 15 um each                  30
+Height                                                 850
+=====================================================  ===========
+
+The end bands are margin for the top's boundary rows and for the APB and scan
+pins at the south end of the west edge. The die is about 325 x 850 um.
+
+4.6 Top columns
+---------------
+
+The west column holds the request input registers at each partition's
+height, the descriptor distributor, the APB register file and crossings, and
+the clock and reset roots. The east column holds the output registers at each
+partition's height. Over a partition the top routes only on M7, which runs
+north to south, so every east-west wire of the top uses the channels.
+
+The following table counts the top's pins from the port list in the REOC
+interface specification, section 2.1.
+
+=====  =========================================================  ======
+Edge   Ports                                                      Pins
+=====  =========================================================  ======
+West   clocks and resets                                          4
+West   ``req_*``, 38 at each partition's height                   304
+West   ``desc_*``                                                 67
+West   ``apb_*``, south end                                       81
+West   ``scan_*``, south end                                      69
+East   ``mask_*``, 137 at each partition's height                 1,096
+=====  =========================================================  ======
+
+The east edge has 1,096 pins in 850 um. Each carrier's 137 pins share the
+104 um of its partition and one channel, a pitch of 0.76 um.
+
+5. Clocks
+=========
+
+5.1 Clocks and corners
+----------------------
+
+The following table gives the clocks in each mode.
+
+============  ==========  =========  ===================  =====================
+Clock         ``func``    ``shift``  Uncertainty (setup)  Uncertainty (hold)
+============  ==========  =========  ===================  =====================
+``clk_core``  943.3 ps    10 ns      28 ps                8 ps
+``pclk``      5 ns        10 ns      28 ps                8 ps
+============  ==========  =========  ===================  =====================
+
+The following table gives the corners. Every corner uses 5% OCV, early and
+late, on cells and nets, and 10% on the SRAM instances.
+
+======  =========  ===========  =================
+Corner  Supply     Temperature  Checks
+======  =========  ===========  =================
+SS      0.63 V     100 C        setup, hold
+TT      0.70 V     25 C         hold, power, IR
+FF      0.77 V     0 C          hold
+======  =========  ===========  =================
+
+5.2 Clock trees
+---------------
+
+The partition's tree starts at its ``clk_core`` pin on the west edge. The
+macros' clock pins join the register tree, not a tree of their own. The
+targets are an insertion delay of at most 250 ps inside a partition and a
+skew of at most 30 ps between any two registers on a port path. The skew
+target also holds flat across the levels, between a top register and the
+partition register at the other end of its path.
+
+The top's trunk runs in the west column from the ``clk_core`` pin, with a tap
+at every partition's clock pin and a branch through the middle channel to
+the east column. Every top register that drives or receives a partition pin
+is clocked with a delay equal to that pin's arrival plus the partition's own
+insertion delay. Without it, the partition insertion of up to 250 ps appears
+as skew, and each such bit would need about ten hold buffers at FF.
+
+5.3 Port budgets
+----------------
+
+Port budgets count from the mean clock arrival at the port registers. Inputs
+are driven by ``BUFx2_ASAP7_75t_L`` and outputs load 10 fF. The top budgets
+are the specification's limits at the block's pins. The time left inside the top is the period
+less the budget and the 28 ps setup uncertainty. The partition budgets are the
+partition's share of each top-to-partition path, and are set and explained in
+the partition constraints. The following table gives the split.
+
+=====================  ====  ================  ==============  =====================
+Interface              Dir   Top port budget   Left in top     Partition budget
+=====================  ====  ================  ==============  =====================
+``req_*``              in    380 ps            535 ps          see constraints
+``desc_*``             in    520 ps            395 ps          see constraints
+``desc_ready``         out   520 ps            395 ps          see constraints
+``mask_*``             out   425 ps            490 ps          see constraints
+``apb_*``              in    2.0 ns            2,972 ps        not a partition port
+``apb_*``              out   2.0 ns            2,972 ps        not a partition port
+``stat_*``             out   inside the top    inside the top  see constraints
+``rst_core_n``         in    asynchronous      synchronized    see constraints
+``scan_*``             both  ``shift`` mode    ``shift`` mode  see constraints
+=====================  ====  ================  ==============  =====================
+
+The top's ``desc_ready`` also has a combinational path from ``rst_core_n``
+(section 6), which is asynchronous and is bounded like the crossings of
+section 7.
+
+6. Resets
+=========
+
+``rst_core_n`` is synchronized by ``reoc_reset_sync`` in the top's west
+column (two flops, asserted asynchronously, released synchronously). It then
+passes a stage A register in the top and a stage B register. Stage B is the
+input register of every partition's ``rst_core_n`` port and, in parallel, a
+register in the top that resets all of the top's own core logic. The whole
+``clk_core`` domain therefore leaves reset on one edge, and all core logic
+has a synchronous reset, which the scan flops of ASAP7 need. Data registers
+that need no reset have none.
+
+``desc_ready`` is also forced low by the asynchronously asserted reset, so no
+descriptor word is taken on the edge at which the reset acts. Because
+``desc_ready`` falls only in reset, and then at once, no word is ever in
+flight behind it and the distributor needs no skid buffer.
+
+``presetn`` is synchronized in the ``pclk`` domain and resets only that
+domain. ``rst_core_n`` is also synchronized to ``pclk`` to give the ``CORE``
+bit. What each reset does at the ports, with the edge of every change, is
+given in the REOC interface specification, section 7.
+
+7. Clock-domain crossings
+=========================
+
+APB accesses to the core registers cross between ``pclk`` and ``clk_core``
+by a four-phase request and acknowledge handshake, as the following table
+gives.
+
+====================  ===============  ===================  ======================
+Crossing              Direction        Synchronized         Held stable
+====================  ===============  ===================  ======================
+Access request        ``pclk`` to      request, two flops   address, write flag,
+                      ``clk_core``                          write data
+Access acknowledge    ``clk_core`` to  acknowledge, two     read data, error
+                      ``pclk``         flops
+Core reset state      ``rst_core_n``   ``reoc_reset_sync``  none
+                      to ``pclk``
+====================  ===============  ===================  ======================
+
+The data is held until the synchronized qualifier has been seen, so each data
+crossing is qualified. Every crossing path is bounded by ``set_max_delay`` of
+one ``clk_core`` period (943.3 ps) with ``-ignore_clock_latency`` and has its
+hold check removed by ``set_false_path -hold``. The qualifier takes at least
+two cycles of the receiving clock to pass its synchronizer, so with this bound
+the data has settled before it is sampled.
+
+8. Scan
+=======
+
+Flops are replaced by ``SDFHx1`` after the floorplan and stitched by location
+after global placement. Every chain has one clock, and no chain ends on the
+first stage of a synchronizer. The following table lists the chains.
+
+=====================  ======  ============  ============================
+Level                  Chains  Clock         Top ports
+=====================  ======  ============  ============================
+Partition c            4       ``clk_core``  ``scan_in[4c+3:4c]``
+Top                    1       ``clk_core``  ``scan_in[32]``
+Top                    1       ``pclk``      ``scan_in[33]``
+=====================  ======  ============  ============================
+
+``SDFHx1`` has only a QN output, so each chain inverts the data at every flop.
+In ``shift`` both clocks run at 100 MHz. ``scan_en`` is held high by case
+analysis in the sign-off constraints. The flow's constraints leave it free,
+so that shift paths through the clock gates' enable pins are timed and
+repaired. The SRAM wrappers gate the chip and write enables with
+``scan_en``, so shifting writes no memory.
+
+9. Power, layers and Vt
+=======================
+
+9.1 Power grid and IR drop
+--------------------------
+
+The static IR drop of 3% per rail is shared between the levels, because their
+drops add. The following table gives the grid and the share of each level.
+
+============================  ==========================  =========================
+Item                          Partition                   Top
+============================  ==========================  =========================
+Signal layers                 M1 to M6                    M1 to M7
+Grid                          M1/M2 rails, M5 and M6      M7 over the partitions,
+                              straps, M6 straps are the   M8 and M9 mesh, fed at
+                              supply pins                 bump pads on M9
+IR drop limit                 0.8% (5.6 mV at 0.70 V)     2.2% (15.4 mV at 0.70 V)
+Macro power for IR            4.5 mW per 256x128,         partitions' own runs
+                              2.5 mW per 256x64
+============================  ==========================  =========================
+
+The macros of one partition draw 23 mW, 184 mW for the block. The macros'
+supply pins on M4 are joined from the straps above, with the 3 um clearance
+of section 4.3 at their pin edges. The top's IR run feeds the mesh at the
+bump pads, not at single points.
+
+9.2 Routing layers
+------------------
+
+Partitions route on M1 to M6. The top routes on M1 to M7, and over a
+partition only on M7.
+
+9.3 Threshold voltage
+---------------------
+
+Cells are LVT. SLVT is used for repair on critical paths, up to 25% of the
+cells of each level, to limit standby leakage. RVT may replace LVT to recover
+leakage where slack allows.
+
+10. Change order
+================
+
+The change order limits the rate-match override to symbols inside the
+scheduled PDSCH. The partition reads ``req_start`` and ``req_length`` and
+enables the override of symbol s only when start <= s < start + length. The
+sum is taken in 5 bits, because 13 + 4 wraps to 1 in 4 bits. The flag is
+computed from the partition's input register and travels beside the request
+to the override OR of edge 5, so the latency does not change.
+
+The following table gives the limits of the change.
+
+===========================================  ==============================
+Item                                         Limit
+===========================================  ==============================
+Logic added                                  about 40 gates
+Flops added                                  at most 4
+Cells added or moved by the ECO script       at most 200
+Frozen                                       base partition, clock tree, top
+Proof                                        equivalence to the patched RTL
+Sign-off                                     all eight placements
+===========================================  ==============================
+
+The ECO script works on the routed partition. New flops join existing clock
+leaves and scan chains, in pairs or with an inverter where a chain's polarity
+would otherwise flip. The ECO's ``[frozen]`` clock-tree check lists them as
+added sinks. Whitespace is kept along the request path and beside the
+override logic for the change. No base logic depends on the two unread
+inputs, and the base partition's sign-off configuration lists them as unread
+with that reason. Both revisions are delivered and signed off.
+
+11. Throughput figures
+======================
+
+The top-level testbench's ``workload`` run prints the lines in the following
+table, which the sign-off goals read.
+
+=====================================  =========================================
+Line                                   Goal
+=====================================  =========================================
+``FIGURE compile_cycles N``            worst slot of the run, at most 799
+``FIGURE request_latency_cycles N``    at most 9, top pins to top pins
+``FIGURE readout_words_per_cycle X``   at least 1.0 per carrier, over each
+                                       slot's 364 back-to-back requests on all
+                                       carriers, strobes 1,024 cycles apart
+=====================================  =========================================
