@@ -207,7 +207,9 @@ last payload word (a cut WRITE)                        *torn* set, error
 =====================================================  =====================
 
 A cut WRITE is found when the next header for the same carrier arrives, and
-counts one error. The new header is then checked as usual. A core reset cuts
+counts one error. The new header is then checked as usual, so one header can
+count two errors. The two ``stat_event`` pulses of such a header can be a
+cycle apart. A core reset cuts
 every open packet, and the words that follow it are discarded up to the next
 header.
 
@@ -295,10 +297,13 @@ carrier has an active image. Its number follows from ``req_sfn`` and
 ``req_slot_num`` with the ``mu`` of the image that is active after the swap:
 the slot number is incremented, and at ``10 * 2**mu`` it wraps to 0 and the
 frame number is incremented modulo 1024. The compile uses the active image,
-writes one of the two mask buffers, alternating between them, and takes
-``36 + 364 * P + F`` cycles from the strobe, where ``P`` is 1 when no pattern
-6 to 11 is on any symbol of the slot and 2 otherwise, and ``F``, the pipeline
-fill and drain, is at most 35. The worst case is within 799 cycles.
+writes one of the two mask buffers, alternating between them, and makes one
+pass over the slot's 364 words for patterns 0 to 5 and a second for patterns
+6 to 11 when any of them is on some symbol of the slot. Counted from the edge
+at which the partition's input register takes the strobe to the edge at
+which the buffer becomes ready, a compile takes at most 402 cycles with one
+pass and 767 with two, against the bound of 799. ``COMPILE`` reports this
+count.
 
 5.3 Compile against a strobe
 ----------------------------
@@ -306,7 +311,9 @@ fill and drain, is at most 35. The worst case is within 799 cycles.
 A strobe that arrives while a compile is running abandons that compile: its
 buffer becomes empty, the carrier's ``OVERRUN`` status bit is set, and the new
 compile starts as in 5.2. The abandoned slot's requests then get not-ready
-responses.
+responses. A strobe in the same cycle as the end of a compile finds the
+compile complete. A strobe within four cycles of the previous one, before
+that one's compile has started, sets ``OVERRUN`` and starts no compile.
 
 5.4 Mask buffers
 ----------------
@@ -315,8 +322,9 @@ Each of the two buffers has a state (empty, compiling, ready), the frame and
 slot number that it holds, and its own copy of both group bitmaps, which it
 takes from the active image when its compile starts. Core reset makes both
 buffers empty. A request is served from the buffer that is ready and holds
-the current slot. The buffer that a compile writes held the slot before the
-current one, and its first word is written at least 36 cycles after the
+the current slot. When both are ready with the same slot number, which a
+repeated slot number at the strobes can cause, the later compile is served. The buffer that a compile writes held the slot before the
+current one, and its first word is written at least 30 cycles after the
 strobe, after every request for that slot has been read.
 
 5.5 Symbol counts
