@@ -297,13 +297,19 @@ carrier has an active image. Its number follows from ``req_sfn`` and
 ``req_slot_num`` with the ``mu`` of the image that is active after the swap:
 the slot number is incremented, and at ``10 * 2**mu`` it wraps to 0 and the
 frame number is incremented modulo 1024. The compile uses the active image,
-writes one of the two mask buffers, alternating between them, and makes one
+writes one of the two mask buffers, and makes one
 pass over the slot's 364 words for patterns 0 to 5 and a second for patterns
 6 to 11 when any of them is on some symbol of the slot. Counted from the edge
 at which the partition's input register takes the strobe to the edge at
 which the buffer becomes ready, a compile takes at most 402 cycles with one
 pass and 767 with two, against the bound of 799. ``COMPILE`` reports this
-count.
+count. The first compile after core reset writes buffer 0, and every compile
+that starts, an abandoned one included, writes the other buffer than the one
+before it.
+
+``req_sfn`` must be below 1024 and ``req_slot_num`` below ``10 * 2**mu``.
+Unlisted bits of the configuration word and of pattern headers, and the
+address and length fields of a COMMIT, are ignored.
 
 5.3 Compile against a strobe
 ----------------------------
@@ -409,7 +415,7 @@ requests                   dropped from the 3rd edge after ``rst_core_n``
                            falls; the first request answered is the one
                            sampled at the 5th edge after ``rst_core_n`` rises
 strobes                    dropped as requests are
-images, buffers, counts    cleared: no active image, both shadows torn, both
+images, buffers, counts    cleared: no active image, every shadow torn, both
                            buffers empty, status and counters zero
 APB core registers         accesses complete with ``pslverr`` while the
                            ``CORE`` bit reads 1
