@@ -349,9 +349,13 @@ readable in the ``SYMBOL_COUNT`` registers.
 The slave is APB3. Registers at 0x000 to 0x0FF are in the ``pclk`` domain
 and complete without wait states. Registers at 0x100 to 0x2FF are in the
 ``clk_core`` domain. An access to them is carried to the core and back by a
-request and acknowledge handshake, and completes in about 4 ``pclk`` cycles.
-An access to an address that no register decodes completes with
-``pslverr``. Byte strobes are not used, and every access is 32 bits.
+request and acknowledge handshake, and completes with three wait states.
+An access to an address that no register decodes, or whose two low address
+bits are not zero, completes with ``pslverr``. A write to a read-only
+register is ignored without an error. Byte strobes are not used, and every
+access is 32 bits. When an event and a write that clears its bit or counter
+meet in one cycle, the event wins: the sticky bit stays set, a counter reads
+1 and ``COMPILE`` takes the new count.
 
 6.2 Register map
 ----------------
@@ -426,9 +430,12 @@ Edges are counted for ``rst_core_n`` changing between edges, away from an
 edge. A change close to an edge can shift every figure by one cycle.
 
 A core reset that is shorter than two ``pclk`` periods may not be seen by the
-``pclk`` domain. An APB access to a core register that it meets is carried out
-after the reset ends, on the reset state. Every core register write can be
-repeated with the same outcome.
+``pclk`` domain. An APB access to a core register that it meets completes
+either with the value from before the reset, when the core had already
+answered, or is carried out after the reset ends, on the reset state. An
+access that completes with ``pslverr`` because of a core reset can still be
+carried out in the core on the cleared state. Every core register write can
+be repeated with the same outcome.
 
 7.2 APB reset
 -------------
