@@ -441,7 +441,10 @@ be repeated with the same outcome.
 -------------
 
 ``presetn`` resets the ``pclk`` domain alone: ``SCRATCH`` and the APB state.
-While it is low ``pready`` is low and no access is taken. An access to a core
+While it is low ``pready`` is low and no access is taken. The reset leaves
+the slave two ``pclk`` edges after ``presetn`` rises. An access whose setup
+phase comes earlier is held with ``pready`` low until then, and completes
+one cycle later than usual. An access to a core
 register that it cuts is dropped or completed in the core, and the core
 configuration, images, buffers, status and counters are unchanged.
 

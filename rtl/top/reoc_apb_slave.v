@@ -8,7 +8,6 @@ module reoc_apb_slave (
     input  wire        core_reset_n,
 
     input  wire        psel,
-    input  wire        penable,
     input  wire        pwrite,
     input  wire [11:0] paddr,
     input  wire [31:0] pwdata,
@@ -56,7 +55,9 @@ module reoc_apb_slave (
 
     // Local registers and refused core accesses complete at the edge that
     // ends the setup phase, so pready is high in the first access cycle.
-    wire local_done   = psel & ~penable & ~core_space;
+    // An access whose setup phase met the reset release completes one
+    // cycle later, from its access phase.
+    wire local_done   = psel & ~pready_q & ~core_space;
     wire core_waiting = psel & core_space & ~pready_q & ~access_owned;
     wire core_refuse  = core_waiting & core_in_reset;
     wire core_finish  = access_owned & access_request & access_acknowledge;

@@ -31,7 +31,9 @@ module reoc_top (
     output wire [63:0]   mask_count,
 
     input  wire          apb_psel,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire          apb_penable,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  wire          apb_pwrite,
     input  wire [11:0]   apb_paddr,
     input  wire [31:0]   apb_pwdata,
@@ -108,7 +110,6 @@ module reoc_top (
         .rst_n              (apb_rst_n),
         .core_reset_n       (apb_core_reset_n),
         .psel               (apb_psel),
-        .penable            (apb_penable),
         .pwrite             (apb_pwrite),
         .paddr              (apb_paddr),
         .pwdata             (apb_pwdata),
