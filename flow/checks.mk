@@ -1,0 +1,103 @@
+# ----------------------------------------------------------------------
+# checks.mk  four-state reset and scan shift simulations
+# ----------------------------------------------------------------------
+
+CHECKS_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CHECKS          := $(CHECKS_ROOT)/build/checks
+CHECKS_PART     := $(CHECKS_ROOT)/build/reoc_part
+CHECKS_TOP      := $(CHECKS_ROOT)/build/reoc_top
+CHECKS_PART_DB  ?= $(CHECKS_PART)/placed.odb
+CHECKS_TOP_DB   ?= $(CHECKS_TOP)/placed.odb
+CHECKS_RTL_PART  = $(wildcard $(CHECKS_ROOT)/rtl/common/*.v) $(wildcard $(CHECKS_ROOT)/rtl/part/*.v)
+CHECKS_RTL_TOP   = $(CHECKS_RTL_PART) $(wildcard $(CHECKS_ROOT)/rtl/top/*.v)
+XCHECK          := $(CHECKS_ROOT)/scripts/xcheck/xcheck.sh
+SCAN_SHIFT      := $(CHECKS_ROOT)/scripts/scan/scan_shift.sh
+WRITE_NET       := $(CHECKS_ROOT)/scripts/scan/write_netlist.tcl
+
+.PHONY: xcheck-rtl xcheck-part xcheck-top xcheck-fault scan-part scan-top scan-fault
+
+# ----------------------------------------------------------------------
+# Netlists
+# ----------------------------------------------------------------------
+
+# Simulation netlists are written from the placed databases, which
+# carry the stitched chains. A later database can be named instead.
+$(CHECKS)/reoc_part.v: $(CHECKS_PART)/place.done $(CHECKS_PART_DB) $(WRITE_NET)
+	mkdir -p $(CHECKS)
+	REOC_DB=$(CHECKS_PART_DB) REOC_NETLIST=$@.tmp openroad -no_init -exit $(WRITE_NET)
+	mv $@.tmp $@
+
+$(CHECKS)/reoc_top.v: $(CHECKS_TOP)/place.done $(CHECKS_TOP_DB) $(WRITE_NET)
+	mkdir -p $(CHECKS)
+	REOC_DB=$(CHECKS_TOP_DB) REOC_NETLIST=$@.tmp openroad -no_init -exit $(WRITE_NET)
+	mv $@.tmp $@
+
+# ----------------------------------------------------------------------
+# Four-state reset check
+# ----------------------------------------------------------------------
+
+xcheck-rtl:
+	$(XCHECK) $(CHECKS)/xcheck_top_rtl reoc_top $(CHECKS_RTL_TOP)
+	$(XCHECK) $(CHECKS)/xcheck_part_rtl reoc_part $(CHECKS_RTL_PART)
+
+xcheck-part: $(CHECKS)/reoc_part.v
+	$(XCHECK) -n $(CHECKS)/xcheck_part_netlist reoc_part $<
+
+xcheck-top: $(CHECKS)/reoc_top.v $(CHECKS)/reoc_part.v
+	$(XCHECK) -n $(CHECKS)/xcheck_top_netlist reoc_top $^
+
+# A copy of the RTL with the mask buffer state out of reset must fail
+xcheck-fault:
+	rm -rf $(CHECKS)/xcheck_fault
+	mkdir -p $(CHECKS)/xcheck_fault/rtl
+	cp $(CHECKS_RTL_TOP) $(CHECKS)/xcheck_fault/rtl/
+	sed -i -f $(CHECKS_ROOT)/tests/cases/xcheck_unreset.sed $(CHECKS)/xcheck_fault/rtl/reoc_mask_buffer.v
+	if cmp -s $(CHECKS_ROOT)/rtl/part/reoc_mask_buffer.v $(CHECKS)/xcheck_fault/rtl/reoc_mask_buffer.v; then \
+	  echo "xcheck_unreset.sed changed nothing"; exit 1; \
+	fi
+	if $(XCHECK) $(CHECKS)/xcheck_fault/run reoc_top $(CHECKS)/xcheck_fault/rtl/*.v \
+	     > $(CHECKS)/xcheck_fault/xcheck.log 2>&1; then \
+	  echo "xcheck.sh passed the unreset buffer state"; exit 1; \
+	fi
+	grep '^FAIL' $(CHECKS)/xcheck_fault/xcheck.log
+	grep -q '^FAIL xcheck: carrier [0-7] stat_event is' $(CHECKS)/xcheck_fault/xcheck.log \
+	  || { echo "no FAIL for stat_event"; exit 1; }
+	@echo "xcheck.sh caught the unreset buffer state"
+
+# ----------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------
+
+scan-part: $(CHECKS)/reoc_part.v
+	$(SCAN_SHIFT) $(CHECKS)/scan_part reoc_part $<
+
+scan-top: $(CHECKS)/reoc_top.v $(CHECKS)/reoc_part.v
+	$(SCAN_SHIFT) $(CHECKS)/scan_top reoc_top $^
+
+# The faults of tests/cases/scan_faults.tcl must each be caught. An open
+# link stops the chain trace, so the faults that only the shift can
+# show go in a second netlist.
+SCAN_FAULT = $(CHECKS)/scan_fault
+
+scan-fault: $(CHECKS_PART)/place.done $(CHECKS_PART_DB)
+	rm -rf $(SCAN_FAULT)
+	mkdir -p $(SCAN_FAULT)
+	REOC_DB=$(CHECKS_PART_DB) REOC_FAULT=link REOC_FAULT_DB=$(SCAN_FAULT)/trace.odb \
+	  openroad -no_init -exit $(CHECKS_ROOT)/tests/cases/scan_faults.tcl
+	REOC_DB=$(CHECKS_PART_DB) REOC_FAULT="enable sram" REOC_FAULT_DB=$(SCAN_FAULT)/shift.odb \
+	  openroad -no_init -exit $(CHECKS_ROOT)/tests/cases/scan_faults.tcl
+	for run in trace shift; do \
+	  REOC_DB=$(SCAN_FAULT)/$$run.odb REOC_NETLIST=$(SCAN_FAULT)/$$run.v \
+	    openroad -no_init -exit $(WRITE_NET); \
+	  if $(SCAN_SHIFT) $(SCAN_FAULT)/$$run reoc_part $(SCAN_FAULT)/$$run.v > $(SCAN_FAULT)/$$run.log 2>&1; then \
+	    echo "scan_shift.sh passed the $$run faults"; exit 1; \
+	  fi; \
+	done
+	grep -h '^FAIL' $(SCAN_FAULT)/trace.log $(SCAN_FAULT)/shift.log
+	grep -q '^FAIL scan_chains: chain [0-9]*: .* pin SI is open' $(SCAN_FAULT)/trace.log \
+	  || { echo "no FAIL link"; exit 1; }
+	grep -q '^FAIL scan: chain [0-9]* bit' $(SCAN_FAULT)/shift.log \
+	  || { echo "no FAIL enable"; exit 1; }
+	grep -q '^FAIL scan: .*\.ce_in high in shift' $(SCAN_FAULT)/shift.log \
+	  || { echo "no FAIL sram"; exit 1; }
+	@echo "scan_shift.sh caught every fault: link enable sram"
