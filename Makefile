@@ -1,0 +1,233 @@
+# ----------------------------------------------------------------------
+# Makefile  REOC implementation flow and checks
+# ----------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+ROOT        := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD       := $(ROOT)/build
+NUM_CORES   ?= 4
+export TMPDIR ?= /tmp
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------
+# ORFS
+# ----------------------------------------------------------------------
+
+# The platform resets DONT_USE_CELLS, so it is passed on the command
+# line. DFFHQx4 has no scan twin. Synthesis maps to LVT alone and leaves
+# SLVT to timing repair.
+DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
+SYNTH_DONT_USE = $(DONT_USE) *_ASAP7_75t_SL
+
+# $(1) level, then ORFS targets and settings. ORFS_ARGS adds settings
+# from the command line for one run.
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+         DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
+         NUM_CORES=$(NUM_CORES) $(ORFS_ARGS)
+results   = $(BUILD)/$(1)/results/asap7/$(1)/base
+KEY       = $(ROOT)/flow/lib/stage_key.sh
+ASAP7_LEF = $(FLOW_HOME)/platforms/asap7/lef
+
+# ----------------------------------------------------------------------
+# reoc_part
+# ----------------------------------------------------------------------
+
+PART         := $(BUILD)/reoc_part
+PART_RESULTS := $(call results,reoc_part)
+PART_CONFIG  := flow/reoc_part/config.mk
+PART_RTL      = $(wildcard rtl/common/*.v) $(wildcard rtl/part/*.v)
+PART_SDC      = constraints/reoc_part.func.sdc constraints/reoc_part.ports.sdc
+PART_FLOOR    = flow/lib/reoc.tcl flow/reoc_part/setup.tcl flow/reoc_part/pins.tcl \
+                flow/reoc_part/floorplan.tcl flow/reoc_part/scan_swap.tcl \
+                flow/reoc_part/taps.tcl flow/reoc_part/pdn.tcl flow/reoc_part/pdn_check.tcl
+PART_PLACE    = flow/reoc_part/scan_stitch.tcl flow/reoc_part/place_repair.tcl
+PART_LEFS     = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+                $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7_LEF)/fakeram_256x64.lef \
+                $(ASAP7_LEF)/fakeram_256x128.lef
+
+.PHONY: synth-part floorplan-part place-part views-part ci-flow check-floorplan check-floorplan-fault
+
+synth-part:     $(PART)/synth.done
+floorplan-part: $(PART)/floorplan.done
+place-part:     $(PART)/report.done
+views-part:     $(PART)/views.done
+
+$(PART)/synth.key: FORCE
+	@$(KEY) $@ $(PART_RTL) $(PART_CONFIG):Design $(PART_CONFIG):Synthesis "=$(SYNTH_DONT_USE)"
+
+$(PART)/floorplan.key: $(PART)/synth.key FORCE
+	@$(KEY) $@ $< $(PART_SDC) $(PART_FLOOR) $(PART_CONFIG):Floorplan "=$(DONT_USE)"
+
+$(PART)/global_place.key: $(PART)/floorplan.key FORCE
+	@$(KEY) $@ $< $(PART_PLACE) $(PART_CONFIG):Placement
+
+$(PART)/place.key: $(PART)/global_place.key FORCE
+	@$(KEY) $@ $<
+
+$(PART)/report.key: $(PART)/place.key FORCE
+	@$(KEY) $@ $< flow/lib/report_timing.tcl flow/lib/layout_image.py scripts/check_floorplan.tcl
+
+$(PART)/synth.done: $(PART)/synth.key
+	$(call orfs,reoc_part) DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
+	  do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+# The committed SDC is read afresh from the floorplan on, so a change
+# of budgets does not send the design back through synthesis.
+$(PART)/floorplan.done: $(PART)/synth.done $(PART)/floorplan.key
+	cp constraints/reoc_part.func.sdc $(PART_RESULTS)/1_synth.sdc
+	$(call orfs,reoc_part) DONT_USE_CELLS="$(DONT_USE)" do-floorplan
+	touch $@
+
+$(PART)/global_place.done: $(PART)/floorplan.done $(PART)/global_place.key
+	$(call orfs,reoc_part) DONT_USE_CELLS="$(DONT_USE)" \
+	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(PART)/place.done: $(PART)/global_place.done $(PART)/place.key
+	$(call orfs,reoc_part) DONT_USE_CELLS="$(DONT_USE)" \
+	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $(PART_RESULTS)/3_place.odb $(PART)/placed.odb
+	touch $@
+
+$(PART)/report.done: $(PART)/place.done $(PART)/report.key
+	$(call orfs,reoc_part) run RUN_SCRIPT=$(ROOT)/flow/lib/report_timing.tcl \
+	  RUN_LOG_NAME_STEM=report_place REOC_DB=$(PART)/placed.odb \
+	  REOC_SDC=constraints/reoc_part.func.sdc REOC_REPORTS=$(PART)/reports/place
+	$(call orfs,reoc_part) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_place REOC_DB=$(PART)/placed.odb \
+	  REOC_SDC=constraints/reoc_part.func.sdc
+	$(call orfs,reoc_part) run RUN_SCRIPT=$(ROOT)/flow/lib/write_def.tcl \
+	  RUN_LOG_NAME_STEM=write_def REOC_DB=$(PART)/placed.odb REOC_DEF=$(PART)/placed.def
+	klayout -zz -r flow/lib/layout_image.py -rd def_file=$(PART)/placed.def \
+	  -rd lefs="$(PART_LEFS)" -rd png=$(PART)/reports/place/reoc_part_placed.png
+	touch $@
+
+# Views for the top from the placed partition. They carry no clock tree,
+# so every top figure that rests on them is an estimate.
+$(PART)/views.done: $(PART)/place.done flow/lib/write_views.tcl
+	for corner in SS TT FF; do \
+	  $(call orfs,reoc_part) run RUN_SCRIPT=$(ROOT)/flow/lib/write_views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner REOC_DB=$(PART)/placed.odb \
+	    REOC_SDC=constraints/reoc_part.func.sdc REOC_CORNER=$$corner REOC_VIEWS=$(PART)/views; \
+	done
+	touch $@
+
+# ----------------------------------------------------------------------
+# reoc_part checks
+# ----------------------------------------------------------------------
+
+# CI runs the partition through global placement and holds it to its
+# constraints, macros, supplies, floorplan and scan targets.
+ci-flow: $(PART)/global_place.done
+	$(call orfs,reoc_part) run RUN_SCRIPT=$(ROOT)/scripts/check_flow.tcl \
+	  RUN_LOG_NAME_STEM=check_flow REOC_DB=$(PART_RESULTS)/3_3_place_gp.odb \
+	  REOC_SDC=constraints/reoc_part.func.sdc
+	$(MAKE) --no-print-directory check-floorplan
+
+check-floorplan: $(PART)/global_place.done
+	$(call orfs,reoc_part) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan REOC_DB=$(PART_RESULTS)/3_3_place_gp.odb \
+	  REOC_SDC=constraints/reoc_part.func.sdc
+
+# The faults of tests/cases/floorplan_faults.tcl must each be caught.
+FLOORPLAN_FAULTS = orientation channels pins keepout chains
+
+check-floorplan-fault: $(PART)/global_place.done
+	mkdir -p $(PART)/faults
+	$(call orfs,reoc_part) run RUN_SCRIPT=$(ROOT)/tests/cases/floorplan_faults.tcl \
+	  RUN_LOG_NAME_STEM=floorplan_faults REOC_DB=$(PART_RESULTS)/3_3_place_gp.odb \
+	  REOC_FAULT_DB=$(PART)/faults/faults.odb
+	if $(call orfs,reoc_part) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl \
+	     RUN_LOG_NAME_STEM=check_faults REOC_DB=$(PART)/faults/faults.odb \
+	     REOC_SDC=constraints/reoc_part.func.sdc \
+	     > $(PART)/faults/check.log 2>&1; then \
+	  echo "check_floorplan passed a faulty floorplan"; exit 1; \
+	fi
+	grep '^FAIL' $(PART)/faults/check.log
+	for rule in $(FLOORPLAN_FAULTS); do \
+	  grep -q "^FAIL $$rule:" $(PART)/faults/check.log || { echo "no FAIL $$rule"; exit 1; }; \
+	done
+	@echo "check_floorplan caught every fault: $(FLOORPLAN_FAULTS)"
+
+# ----------------------------------------------------------------------
+# reoc_top
+# ----------------------------------------------------------------------
+
+TOP         := $(BUILD)/reoc_top
+TOP_RESULTS := $(call results,reoc_top)
+TOP_CONFIG  := flow/reoc_top/config.mk
+TOP_RTL      = $(wildcard rtl/common/*.v) $(wildcard rtl/top/*.v)
+TOP_SDC      = constraints/reoc_top.func.sdc constraints/reoc_top.ports.sdc
+TOP_FLOOR    = flow/lib/reoc.tcl flow/reoc_top/setup.tcl flow/reoc_top/pins.tcl \
+               flow/reoc_top/floorplan.tcl flow/reoc_top/scan_swap.tcl \
+               flow/reoc_top/taps.tcl flow/reoc_top/pdn.tcl
+TOP_PLACE    = flow/reoc_top/scan_stitch.tcl flow/reoc_top/place_repair.tcl
+TOP_LEFS     = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+               $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(PART)/views/reoc_part.lef
+
+.PHONY: synth-top floorplan-top place-top check-floorplan-top
+
+synth-top:     $(TOP)/synth.done
+floorplan-top: $(TOP)/floorplan.done
+place-top:     $(TOP)/report.done
+
+# The partition's views are keyed by content like any other input.
+$(TOP)/synth.key: $(PART)/views.done FORCE
+	@$(KEY) $@ $(TOP_RTL) $(PART)/views/reoc_part.lef $(PART)/views/reoc_part_SS.lib \
+	  $(PART)/views/reoc_part_FF.lib $(TOP_CONFIG):Design $(TOP_CONFIG):Synthesis "=$(SYNTH_DONT_USE)"
+
+$(TOP)/floorplan.key: $(TOP)/synth.key FORCE
+	@$(KEY) $@ $< $(TOP_SDC) $(TOP_FLOOR) $(TOP_CONFIG):Floorplan "=$(DONT_USE)"
+
+$(TOP)/global_place.key: $(TOP)/floorplan.key FORCE
+	@$(KEY) $@ $< $(TOP_PLACE) $(TOP_CONFIG):Placement
+
+$(TOP)/place.key: $(TOP)/global_place.key FORCE
+	@$(KEY) $@ $<
+
+$(TOP)/report.key: $(TOP)/place.key FORCE
+	@$(KEY) $@ $< flow/lib/report_timing.tcl flow/lib/layout_image.py scripts/check_floorplan.tcl
+
+$(TOP)/synth.done: $(TOP)/synth.key
+	$(call orfs,reoc_top) DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
+	  do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+$(TOP)/floorplan.done: $(TOP)/synth.done $(TOP)/floorplan.key
+	cp constraints/reoc_top.func.sdc $(TOP_RESULTS)/1_synth.sdc
+	$(call orfs,reoc_top) DONT_USE_CELLS="$(DONT_USE)" do-floorplan
+	touch $@
+
+$(TOP)/global_place.done: $(TOP)/floorplan.done $(TOP)/global_place.key
+	$(call orfs,reoc_top) DONT_USE_CELLS="$(DONT_USE)" \
+	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(TOP)/place.done: $(TOP)/global_place.done $(TOP)/place.key
+	$(call orfs,reoc_top) DONT_USE_CELLS="$(DONT_USE)" \
+	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $(TOP_RESULTS)/3_place.odb $(TOP)/placed.odb
+	touch $@
+
+# Top figures rest on the partition's placed views and are estimates.
+$(TOP)/report.done: $(TOP)/place.done $(TOP)/report.key
+	$(call orfs,reoc_top) run RUN_SCRIPT=$(ROOT)/flow/lib/report_timing.tcl \
+	  RUN_LOG_NAME_STEM=report_place REOC_DB=$(TOP)/placed.odb \
+	  REOC_SDC=constraints/reoc_top.func.sdc REOC_REPORTS=$(TOP)/reports/place
+	$(call orfs,reoc_top) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_place REOC_DB=$(TOP)/placed.odb \
+	  REOC_SDC=constraints/reoc_top.func.sdc
+	$(call orfs,reoc_top) run RUN_SCRIPT=$(ROOT)/flow/lib/write_def.tcl \
+	  RUN_LOG_NAME_STEM=write_def REOC_DB=$(TOP)/placed.odb REOC_DEF=$(TOP)/placed.def
+	klayout -zz -r flow/lib/layout_image.py -rd def_file=$(TOP)/placed.def \
+	  -rd lefs="$(TOP_LEFS)" -rd png=$(TOP)/reports/place/reoc_top_placed.png -rd size="900 2700"
+	touch $@
+
+check-floorplan-top: $(TOP)/global_place.done
+	$(call orfs,reoc_top) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan REOC_DB=$(TOP_RESULTS)/3_3_place_gp.odb \
+	  REOC_SDC=constraints/reoc_top.func.sdc

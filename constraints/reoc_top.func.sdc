@@ -1,0 +1,26 @@
+# ----------------------------------------------------------------------
+# reoc_top.func.sdc  top-level functional mode
+# ----------------------------------------------------------------------
+
+# Times in ps, capacitances in fF.
+
+# ----------------------------------------------------------------------
+# clk_core
+# ----------------------------------------------------------------------
+
+create_clock -name clk_core -period 943.3 [get_ports clk_core]
+set_clock_uncertainty -setup 28 [get_clocks clk_core]
+set_clock_uncertainty -hold  8  [get_clocks clk_core]
+
+# ----------------------------------------------------------------------
+# pclk
+# ----------------------------------------------------------------------
+
+create_clock -name pclk -period 5000 [get_ports pclk]
+set_clock_uncertainty -setup 28 [get_clocks pclk]
+set_clock_uncertainty -hold  8  [get_clocks pclk]
+
+# scan_en stays free here, so the flow also times and repairs the shift
+# paths through the clock gates and scan muxes at the functional period.
+
+source constraints/reoc_top.ports.sdc

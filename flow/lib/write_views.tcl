@@ -1,0 +1,33 @@
+# ----------------------------------------------------------------------
+# write_views.tcl  abstract LEF and one Liberty corner of a block
+# ----------------------------------------------------------------------
+
+# Run by make through ORFS (make run), once for each corner, so that a
+# view never mixes the corners' clock-to-output. REOC_DB, REOC_SDC,
+# REOC_CORNER (SS, TT or FF) and REOC_VIEWS name the inputs and the
+# output folder.
+
+set corner $::env(REOC_CORNER)
+set design $::env(DESIGN_NAME)
+file mkdir $::env(REOC_VIEWS)
+
+set libraries [dict create SS SLOW_LIB_FILES TT TYPICAL_LIB_FILES FF FAST_LIB_FILES]
+source $::env(PLATFORM_TCL)
+foreach lib $::env([dict get $libraries $corner]) {
+  read_liberty $lib
+}
+read_db $::env(REOC_DB)
+
+# no driving cell on the clock port, which the model would count into
+# every arc
+set ::reoc_views 1
+read_sdc $::env(REOC_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name ${design}_$corner $::env(REOC_VIEWS)/${design}_$corner.lib
+
+# The partition occupies M1 to M6, so the top crosses it on M7 only.
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $::env(REOC_VIEWS)/$design.lef
+}

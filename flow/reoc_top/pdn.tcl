@@ -1,0 +1,52 @@
+# ----------------------------------------------------------------------
+# pdn.tcl  reoc_top power grid
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# ----------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------
+# Top grid
+# ----------------------------------------------------------------------
+
+# Rails and M5/M6 straps feed the columns and channels, M7 runs north to
+# south over everything, and the M8/M9 mesh takes the bumps, so the M9
+# straps are the supply pins. The partitions block M1 to M6, so only M7
+# crosses them.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 1.600 -pitch 43.2 -offset 10.0
+add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing 1.600 -pitch 43.2 -offset 10.0
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# Wider cut pitches than pdngen's own keep V6 and V8 apart as the deck
+# requires.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------
+
+# Each partition's M6 straps are its supply pins, joined from the M7
+# straps above.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells reoc_part \
+  -halo {0.54 0.54 0.54 0.54}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078

@@ -1,0 +1,7 @@
+# ----------------------------------------------------------------------
+# scan_swap.tcl  reoc_top flops to scan flops
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+
+reoc::scan_swap scan_en
