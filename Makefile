@@ -39,7 +39,7 @@ PART         := $(BUILD)/reoc_part
 PART_RESULTS := $(call results,reoc_part)
 PART_CONFIG  := flow/reoc_part/config.mk
 PART_RTL      = $(wildcard rtl/common/*.v) $(wildcard rtl/part/*.v)
-PART_SDC      = constraints/reoc_part.func.sdc constraints/reoc_part.ports.sdc
+PART_SDC      = constraints/reoc_part.flow.sdc constraints/reoc_part.ports.sdc
 PART_FLOOR    = flow/lib/reoc.tcl flow/reoc_part/setup.tcl flow/reoc_part/pins.tcl \
                 flow/reoc_part/floorplan.tcl flow/reoc_part/scan_swap.tcl \
                 flow/reoc_part/taps.tcl flow/reoc_part/pdn.tcl flow/reoc_part/pdn_check.tcl
@@ -78,7 +78,7 @@ $(PART)/synth.done: $(PART)/synth.key
 # The committed SDC is read afresh from the floorplan on, so a change
 # of budgets does not send the design back through synthesis.
 $(PART)/floorplan.done: $(PART)/synth.done $(PART)/floorplan.key
-	cp constraints/reoc_part.func.sdc $(PART_RESULTS)/1_synth.sdc
+	cp constraints/reoc_part.flow.sdc $(PART_RESULTS)/1_synth.sdc
 	$(call orfs,reoc_part) DONT_USE_CELLS="$(DONT_USE)" do-floorplan
 	touch $@
 
@@ -96,10 +96,10 @@ $(PART)/place.done: $(PART)/global_place.done $(PART)/place.key
 $(PART)/report.done: $(PART)/place.done $(PART)/report.key
 	$(call orfs,reoc_part) run RUN_SCRIPT=$(ROOT)/flow/lib/report_timing.tcl \
 	  RUN_LOG_NAME_STEM=report_place REOC_DB=$(PART)/placed.odb \
-	  REOC_SDC=constraints/reoc_part.func.sdc REOC_REPORTS=$(PART)/reports/place
+	  REOC_SDC=constraints/reoc_part.flow.sdc REOC_REPORTS=$(PART)/reports/place
 	$(call orfs,reoc_part) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_place REOC_DB=$(PART)/placed.odb \
-	  REOC_SDC=constraints/reoc_part.func.sdc
+	  REOC_SDC=constraints/reoc_part.flow.sdc
 	$(call orfs,reoc_part) run RUN_SCRIPT=$(ROOT)/flow/lib/write_def.tcl \
 	  RUN_LOG_NAME_STEM=write_def REOC_DB=$(PART)/placed.odb REOC_DEF=$(PART)/placed.def
 	klayout -zz -r flow/lib/layout_image.py -rd def_file=$(PART)/placed.def \
@@ -112,7 +112,7 @@ $(PART)/views.done: $(PART)/place.done flow/lib/write_views.tcl
 	for corner in SS TT FF; do \
 	  $(call orfs,reoc_part) run RUN_SCRIPT=$(ROOT)/flow/lib/write_views.tcl \
 	    RUN_LOG_NAME_STEM=views_$$corner REOC_DB=$(PART)/placed.odb \
-	    REOC_SDC=constraints/reoc_part.func.sdc REOC_CORNER=$$corner REOC_VIEWS=$(PART)/views; \
+	    REOC_SDC=constraints/reoc_part.flow.sdc REOC_CORNER=$$corner REOC_VIEWS=$(PART)/views; \
 	done
 	touch $@
 
@@ -125,13 +125,13 @@ $(PART)/views.done: $(PART)/place.done flow/lib/write_views.tcl
 ci-flow: $(PART)/global_place.done
 	$(call orfs,reoc_part) run RUN_SCRIPT=$(ROOT)/scripts/check_flow.tcl \
 	  RUN_LOG_NAME_STEM=check_flow REOC_DB=$(PART_RESULTS)/3_3_place_gp.odb \
-	  REOC_SDC=constraints/reoc_part.func.sdc
+	  REOC_SDC=constraints/reoc_part.flow.sdc
 	$(MAKE) --no-print-directory check-floorplan
 
 check-floorplan: $(PART)/global_place.done
 	$(call orfs,reoc_part) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_floorplan REOC_DB=$(PART_RESULTS)/3_3_place_gp.odb \
-	  REOC_SDC=constraints/reoc_part.func.sdc
+	  REOC_SDC=constraints/reoc_part.flow.sdc
 
 # The faults of tests/cases/floorplan_faults.tcl must each be caught.
 FLOORPLAN_FAULTS = orientation channels pins keepout chains
@@ -143,7 +143,7 @@ check-floorplan-fault: $(PART)/global_place.done
 	  REOC_FAULT_DB=$(PART)/faults/faults.odb
 	if $(call orfs,reoc_part) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl \
 	     RUN_LOG_NAME_STEM=check_faults REOC_DB=$(PART)/faults/faults.odb \
-	     REOC_SDC=constraints/reoc_part.func.sdc \
+	     REOC_SDC=constraints/reoc_part.flow.sdc \
 	     > $(PART)/faults/check.log 2>&1; then \
 	  echo "check_floorplan passed a faulty floorplan"; exit 1; \
 	fi
@@ -161,7 +161,7 @@ TOP         := $(BUILD)/reoc_top
 TOP_RESULTS := $(call results,reoc_top)
 TOP_CONFIG  := flow/reoc_top/config.mk
 TOP_RTL      = $(wildcard rtl/common/*.v) $(wildcard rtl/top/*.v)
-TOP_SDC      = constraints/reoc_top.func.sdc constraints/reoc_top.ports.sdc
+TOP_SDC      = constraints/reoc_top.flow.sdc constraints/reoc_top.ports.sdc
 TOP_FLOOR    = flow/lib/reoc.tcl flow/reoc_top/setup.tcl flow/reoc_top/pins.tcl \
                flow/reoc_top/floorplan.tcl flow/reoc_top/scan_swap.tcl \
                flow/reoc_top/taps.tcl flow/reoc_top/pdn.tcl
@@ -198,7 +198,7 @@ $(TOP)/synth.done: $(TOP)/synth.key
 	touch $@
 
 $(TOP)/floorplan.done: $(TOP)/synth.done $(TOP)/floorplan.key
-	cp constraints/reoc_top.func.sdc $(TOP_RESULTS)/1_synth.sdc
+	cp constraints/reoc_top.flow.sdc $(TOP_RESULTS)/1_synth.sdc
 	$(call orfs,reoc_top) DONT_USE_CELLS="$(DONT_USE)" do-floorplan
 	touch $@
 
@@ -217,10 +217,10 @@ $(TOP)/place.done: $(TOP)/global_place.done $(TOP)/place.key
 $(TOP)/report.done: $(TOP)/place.done $(TOP)/report.key
 	$(call orfs,reoc_top) run RUN_SCRIPT=$(ROOT)/flow/lib/report_timing.tcl \
 	  RUN_LOG_NAME_STEM=report_place REOC_DB=$(TOP)/placed.odb \
-	  REOC_SDC=constraints/reoc_top.func.sdc REOC_REPORTS=$(TOP)/reports/place
+	  REOC_SDC=constraints/reoc_top.flow.sdc REOC_REPORTS=$(TOP)/reports/place
 	$(call orfs,reoc_top) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_place REOC_DB=$(TOP)/placed.odb \
-	  REOC_SDC=constraints/reoc_top.func.sdc
+	  REOC_SDC=constraints/reoc_top.flow.sdc
 	$(call orfs,reoc_top) run RUN_SCRIPT=$(ROOT)/flow/lib/write_def.tcl \
 	  RUN_LOG_NAME_STEM=write_def REOC_DB=$(TOP)/placed.odb REOC_DEF=$(TOP)/placed.def
 	klayout -zz -r flow/lib/layout_image.py -rd def_file=$(TOP)/placed.def \
@@ -230,4 +230,4 @@ $(TOP)/report.done: $(TOP)/place.done $(TOP)/report.key
 check-floorplan-top: $(TOP)/global_place.done
 	$(call orfs,reoc_top) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_floorplan REOC_DB=$(TOP_RESULTS)/3_3_place_gp.odb \
-	  REOC_SDC=constraints/reoc_top.func.sdc
+	  REOC_SDC=constraints/reoc_top.flow.sdc

@@ -85,11 +85,3 @@ set_input_delay  {*}$outside -max 300 [get_ports {scan_en scan_in*}]
 set_input_delay  {*}$outside -min 0   [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max 300 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0   [get_ports scan_out*]
-
-# scan_en changes only between shift and capture, and the test program
-# holds it for a 10 ns shift period before the next capture edge, so its
-# paths get ten functional cycles. One cycle cannot carry it across the
-# die to every scan flop.
-set_multicycle_path -setup 10 -from [get_ports scan_en]
-# The hold check stays on the launch edge.
-set_multicycle_path -hold 9 -from [get_ports scan_en]

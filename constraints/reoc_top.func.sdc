@@ -20,7 +20,13 @@ create_clock -name pclk -period 5000 [get_ports pclk]
 set_clock_uncertainty -setup 28 [get_clocks pclk]
 set_clock_uncertainty -hold  8  [get_clocks pclk]
 
-# scan_en stays free here, so the flow also times and repairs the shift
-# paths through the clock gates and scan muxes at the functional period.
+# ----------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------
+
+# Functional mode holds scan_en low. The flow times it free instead
+# (the .flow.sdc file), so shift paths through the clock gates are
+# repaired as well.
+set_case_analysis 0 [get_ports scan_en]
 
 source constraints/reoc_top.ports.sdc

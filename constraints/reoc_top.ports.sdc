@@ -93,11 +93,3 @@ set_input_delay  {*}$apb_side  -max 300 [get_ports {scan_in[33]}]
 set_input_delay  {*}$apb_side  -min 0   [get_ports {scan_in[33]}]
 set_output_delay {*}$apb_side  -max 300 [get_ports {scan_out[33]}]
 set_output_delay {*}$apb_side  -min 0   [get_ports {scan_out[33]}]
-
-# scan_en changes only between shift and capture, and the test program
-# holds it for a 10 ns shift period before the next capture edge, so its
-# paths get ten functional cycles. One cycle cannot carry it across the
-# die to every scan flop.
-set_multicycle_path -setup 10 -from [get_ports scan_en]
-# The hold check stays on the launch edge.
-set_multicycle_path -hold 9 -from [get_ports scan_en]

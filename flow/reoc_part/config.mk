@@ -17,7 +17,7 @@ export VERILOG_FILES = $(REOC_ROOT)/rtl/common/reoc_sram_256x128.v \
                        $(REOC_ROOT)/rtl/common/reoc_sram_256x64.v \
                        $(REOC_ROOT)/rtl/common/reoc_clock_gate.v \
                        $(sort $(wildcard $(REOC_ROOT)/rtl/part/*.v))
-export SDC_FILE      = $(REOC_ROOT)/constraints/reoc_part.func.sdc
+export SDC_FILE      = $(REOC_ROOT)/constraints/reoc_part.flow.sdc
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                          $(PLATFORM_DIR)/lef/fakeram_256x128.lef

@@ -17,7 +17,7 @@ export DESIGN_NICKNAME = reoc_top
 # The partition comes from its views, so its RTL is not read here.
 export VERILOG_FILES = $(sort $(wildcard $(REOC_ROOT)/rtl/common/*.v)) \
                        $(sort $(wildcard $(REOC_ROOT)/rtl/top/*.v))
-export SDC_FILE      = $(REOC_ROOT)/constraints/reoc_top.func.sdc
+export SDC_FILE      = $(REOC_ROOT)/constraints/reoc_top.flow.sdc
 
 export ADDITIONAL_LEFS = $(REOC_VIEWS)/reoc_part.lef
 export ADDITIONAL_LIBS = $(REOC_VIEWS)/reoc_part_SS.lib
