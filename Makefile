@@ -231,3 +231,18 @@ check-floorplan-top: $(TOP)/global_place.done
 	$(call orfs,reoc_top) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_floorplan REOC_DB=$(TOP_RESULTS)/3_3_place_gp.odb \
 	  REOC_SDC=constraints/reoc_top.flow.sdc
+
+# ----------------------------------------------------------------------
+# Own checks and continuous integration
+# ----------------------------------------------------------------------
+
+include flow/checks.mk
+
+.PHONY: ci model-cases
+
+# Regenerates the replay files that the bench's model_replay run reads.
+model-cases:
+	python3 model/gen_cases.py --out tests/cases
+
+ci:
+	NUM_CORES=6 scripts/ci.sh
