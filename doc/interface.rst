@@ -319,7 +319,10 @@ buffer becomes empty, the carrier's ``OVERRUN`` status bit is set, and the new
 compile starts as in 5.2. The abandoned slot's requests then get not-ready
 responses. A strobe in the same cycle as the end of a compile finds the
 compile complete. A strobe within four cycles of the previous one, before
-that one's compile has started, sets ``OVERRUN`` and starts no compile.
+that one's compile has started, sets ``OVERRUN`` and starts no compile. A
+strobe closer than 1,024 cycles to the previous one but after the end of
+its compile starts the next compile as usual. An abandoned compile leaves
+``COMPILE`` unchanged.
 
 5.4 Mask buffers
 ----------------
@@ -351,7 +354,8 @@ and complete without wait states. Registers at 0x100 to 0x2FF are in the
 ``clk_core`` domain. An access to them is carried to the core and back by a
 request and acknowledge handshake, and completes with three wait states.
 An access to an address that no register decodes, or whose two low address
-bits are not zero, completes with ``pslverr``. A write to a read-only
+bits are not zero, completes with ``pslverr``, through the handshake and its
+wait states when the address lies in the core's range. A write to a read-only
 register is ignored without an error. Byte strobes are not used, and every
 access is 32 bits. When an event and a write that clears its bit or counter
 meet in one cycle, the event wins: the sticky bit stays set, a counter reads
@@ -414,7 +418,8 @@ Port or state              While ``rst_core_n`` is low, and after it
 =========================  ==================================================
 ``desc_ready``             low at once (combinationally), and high again from
                            the 6th edge after ``rst_core_n`` rises
-``mask_valid``             low from the 3rd edge after ``rst_core_n`` falls
+``mask_valid``             low from the 3rd edge after ``rst_core_n`` falls;
+                           responses at the 1st and 2nd edges are normal
 requests                   dropped from the 3rd edge after ``rst_core_n``
                            falls; the first request answered is the one
                            sampled at the 5th edge after ``rst_core_n`` rises

@@ -1,0 +1,38 @@
+.. ======================================================================
+.. runs.rst  table of implementation runs
+.. ======================================================================
+
+=====================
+REOC run table
+=====================
+
+1. Runs
+=======
+
+Every run that reached a stage is listed below, newest last. Slacks are in
+ps at SS (setup) and FF (hold), from the flow's own timing with 5% OCV and
+28 ps of setup uncertainty. Overflow and DRC counts stay empty until a run
+reaches global and detailed routing. Area is the standard-cell area without
+macros. The records named in the last column give the tool's lines, the
+diagnosis and the fix.
+
+=====  =======  =========  ==========  ======  ========  =====  ========  ===  ========  ===================
+Run    Commit   Level      Stage       WNS     TNS       Hold   Overflow  DRC  Area um2  Record
+=====  =======  =========  ==========  ======  ========  =====  ========  ===  ========  ===================
+R1     7ee27cc  reoc_part  synthesis   --      --        --     --        --   3,789     r01_first_synthesis
+R1     7ee27cc  reoc_top   synthesis   --      --        --     --        --   --        r01_first_synthesis
+R2     7ee27cc  reoc_part  placement   +159.0  0         -12.1  0 (1)     --   4,585     r02_partition_place
+R3     7ee27cc  reoc_top   placement   -379.8  -128,544  +2.1   --        --   2,722     r03_top_place
+R4     7ee27cc  reoc_top   placement   +35.0   0         +0.1   --        --   2,734     r03_top_place
+=====  =======  =========  ==========  ======  ========  =====  ========  ===  ========  ===================
+
+(1) from a global route of the placed database, run as a probe; the flow
+itself stops at detailed placement.
+
+2. Stage reached
+================
+
+The deepest stage reached by each level is placement. Clock tree
+synthesis, routing, GDS and the complete sign-off run have not been run
+yet, so no figure here rests on extracted parasitics or a built clock tree.
+Hold at placement is reported against ideal clocks and before hold repair.
