@@ -16,9 +16,11 @@ case, and every fix is part of the REOC design specification and the
 REOC interface specification. DR-1 to DR-12 are the findings of the review,
 and DR-13 to DR-23 are its lesser points.
 
-Bench runs are named by their ``+test`` plusarg on the top-level testbench.
-Implementation items are covered by run records in runs/. A cover marked
-*not yet run* or *not yet written* does not exist in this version.
+Bench runs are named by their ``+test`` plusarg on the top-level testbench,
+which has twelve runs. All twelve pass on the RTL. Implementation items are
+covered by the records of the REOC run table (R1 first synthesis, R2
+partition placement, R3 and R4 top placement). A cover that does not exist
+yet is marked not yet run or not yet written.
 
 The following table lists the findings.
 
@@ -83,8 +85,9 @@ The following table lists the findings.
      - high
      - Core area = (synthesized area x 1.1 x 1.2 + taps + macros) / 0.52. The
        first full pass sets the utilization expected at placement.
-     - First synthesis and first full pass records in runs/, utilization at
-       placement and after routing (*not yet run*)
+     - R1 (core of 23,210 um2 from 3,789.3 um2 synthesized) and R2 (50.0% at
+       placement, scan 14.6% of the synthesized area). Utilization on the
+       routed database, not yet run.
    * - DR-6
      - A commit swapped the descriptor banks and the readout's group bitmaps
        on the same strobe, but the compile runs one slot ahead. The slot after
@@ -119,14 +122,15 @@ The following table lists the findings.
      - ``first_cycle`` (requests on that edge and the one before) and
        ``core_reset``
    * - DR-9
-     - With slots of 364 requests back to back, the compile (up to 786 cycles)
-       could not finish before its slot was read, so the readout rate could
-       not be reached as it was defined.
+     - With slots of 364 requests back to back, the compile (776 cycles in
+       the plan) could not finish before its slot was read, so the readout
+       rate could not be reached as it was defined.
      - medium
      - Strobes of a carrier are at least 1,024 cycles apart, and the rate is
        measured over each slot's 364 back-to-back requests. Closer strobes
        give not-ready responses.
-     - ``workload`` (``readout_words_per_cycle``) and ``strobe_spacing``
+     - ``workload`` (``readout_words_per_cycle`` 1.000 with strobes 1,024
+       cycles apart) and ``strobe_spacing``
    * - DR-10
      - The union counted words before the pass 1 OR at the macro pins, so a
        pattern overlapping across passes was counted twice (108 occupied REs
@@ -143,16 +147,17 @@ The following table lists the findings.
      - medium
      - The clearance applies to M5 straps and power vias only. M6 straps
        cross the pin edges unbroken.
-     - Partition IR and DRC runs, with detailed-route shorts at the pin
-       edges, in runs/ (*not yet run*)
+     - R2 floorplan check (no M5 strap or supply via within 3 um of a pin
+       edge). Partition IR, routing with shorts at the pin edges, and DRC,
+       not yet run.
    * - DR-12
      - With 4 or 5 lanes, which the requirements accept, a twelve-pattern
        slot needs three passes and over 1,100 cycles against 799.
      - medium
      - The compile time is given as a function of ``LANES``, which is set in
        6 to 8, and 6 is chosen.
-     - First synthesis record of the ``LANES`` choice (*not yet run*) and
-       ``workload`` (``compile_cycles``)
+     - R1 (``LANES`` = 6, with 767, 769 and 771 cycles for 6, 7 and 8
+       lanes) and ``workload`` (``compile_cycles`` 767)
    * - DR-13
      - A symbol above 13 or a word above 25 aliased to a real word (s = 1,
        w = 26 read s = 2, w = 0).
@@ -163,34 +168,39 @@ The following table lists the findings.
      - ``req_start + req_length`` overflows 4 bits (13 + 4 wraps to 1).
      - low
      - The change order takes the sum in 5 bits.
-     - Change-order bench (*not yet written*)
+     - Testbench runs with ``+change_order`` on the patched RTL, against the
+       reference model's 5-bit sum. Not yet run, because the change-order
+       patch is not yet written.
    * - DR-15
      - The SRAM write and chip enables come from scanned flops, so shifting
        wrote random data into the memories.
      - low
      - The SRAM wrappers gate both enables with ``scan_en``.
-     - Scan shift simulation (*not yet written*) and the SRAM wrapper RTL
+     - Scan shift simulation of the placed partition (four chains, SRAM
+       enables low throughout) and the SRAM wrapper RTL. Scan shift of the
+       top, not yet run.
    * - DR-16
      - Holding ``scan_en`` by case analysis in the flow leaves shift paths
        through clock gates untimed there.
      - low
      - The flow's constraints leave ``scan_en`` free. Only sign-off holds
        it.
-     - ``shift`` mode constraints of the flow
+     - Flow constraints of both levels. R3 and R4 time the paths from
+       ``scan_en``, with ten cycles for setup after R3.
    * - DR-17
      - Change-order flops flip a chain's polarity (``SDFHx1`` has only QN)
        and appear as new clock sinks in the frozen clock-tree check.
      - low
      - Flops are added in pairs or with an inverter, and the ``[frozen]``
        check lists them as added sinks.
-     - Change-order ECO run (*not yet run*)
+     - Change-order ECO run, not yet run.
    * - DR-18
      - A top register that drives a partition pin without a matched clock
        arrival needs about ten hold buffers a bit at FF.
      - low
      - Such registers are clocked at the pin's arrival plus the partition's
        insertion delay.
-     - Clock tree balancing in the first full pass record (*not yet run*)
+     - Top clock tree with balanced port registers, not yet run.
    * - DR-19
      - The lanes hold 2 x ``LANES`` = 12 patterns, and what a thirteenth
        pattern does was not specified.
@@ -219,10 +229,11 @@ The following table lists the findings.
      - low
      - The SRAM instances are derated by 10%, and their slacks are reported
        as estimates.
-     - Timing reports in runs/, marked as estimates (*not yet run*)
+     - R2 and R4, whose placement slacks on SRAM paths are marked as
+       estimates. Sign-off timing with parasitics, not yet run.
    * - DR-23
      - The top IR run fed the mesh at single points rather than at the bump
        pads.
      - low
      - The top IR run feeds the M9 mesh at the bump pads.
-     - Top IR run (*not yet run*)
+     - Top IR run, not yet run.

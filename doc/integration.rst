@@ -9,16 +9,17 @@ REOC integration notes
 1. Block
 ========
 
-``reoc_top`` is delivered as one hard macro in ASAP7, about 325 x 850 um, with
+``reoc_top`` is delivered as one hard macro in ASAP7, 282.96 x 847.8 um, with
 eight hardened ``reoc_part`` partitions inside. It takes symbol requests from
 FFT timing and descriptors from L1 control on its west edge, and drives mask
 words to the RE demapper on its east edge. Its function, ports and registers
 are given in the REOC interface specification, and its design in the REOC
 design specification.
 
-No level has been implemented or signed off in this version. The size, the
-power and every figure that rests on them are estimates, and the hand-off
-views of section 8 do not exist yet.
+Both levels are placed (runs R2 and R4 of the REOC run table), and the die
+size is that of the placed top. No level has been routed or signed off, so
+every timing figure here is a placement estimate, the block has no power
+figure, and the hand-off views of section 8 do not exist yet.
 
 2. Instantiation
 ================
@@ -72,17 +73,21 @@ specification, section 2.1. An instance is connected as follows.
 request from the first delivery, because the change-order revision reads
 them. The base revision ignores them.
 
-The following table gives where the pins are placed.
+The following table gives where the pins are placed. Heights are counted
+from the south edge of the partition named, and partition 0 is at the
+south end of the block.
 
-===========================  ======================================  ======
-Ports                        Position                                Pins
-===========================  ======================================  ======
-``req_*`` of carrier c       west edge, at partition c's height      38
-Clocks and resets            west edge                               4
-``desc_*``                   west edge                               67
-``apb_*``, ``scan_*``        west edge, south end                    150
-``mask_*`` of carrier c      east edge, at partition c's height      137
-===========================  ======================================  ======
+===========================  ====  =========  ===========  ======
+Ports                        Edge  Partition  Height (um)  Pins
+===========================  ====  =========  ===========  ======
+``req_*`` of carrier c       west  c          4 to 44      38
+Clocks, resets, ``apb_*``    west  0          48 to 92     85
+``scan_*``                   west  1          48 to 92     69
+``desc_*``                   west  3          48 to 92     67
+``mask_*`` of carrier c      east  c          1 to 93      137
+===========================  ====  =========  ===========  ======
+
+Partition c's south edge is at 6.48 + 105.84 x c um above the block's.
 
 3. Clocks
 =========
@@ -105,6 +110,10 @@ clock tree must balance the registers that drive or receive the block's ports
 against the mean of that insertion, because every port budget is counted from
 the mean clock arrival at the block's port registers.
 
+An APB access to a ``pclk`` register completes without wait states, and one
+to a core register with three, because it is carried to ``clk_core`` and
+back.
+
 4. Resets
 =========
 
@@ -116,6 +125,10 @@ reset. ``rst_core_n`` should stay low for at least two ``pclk`` periods
 (10 ns), so that the ``CORE`` bit and the APB side see it. The effect of
 each reset at the ports is given in the REOC interface specification,
 section 7.
+
+An APB access whose setup phase comes before the slave has left reset, two
+``pclk`` edges after ``presetn`` rises, is held with ``pready`` low and
+completes one cycle later than usual.
 
 ``desc_ready`` has a combinational path from ``rst_core_n``, so it falls
 asynchronously when the core reset is asserted. L1 control must treat that
@@ -137,11 +150,14 @@ registers. The minimum delay at every port is 0, so the outside logic must
 not change a block input earlier than the clock edge and may not depend on a
 block output before it. Inputs are characterized with a
 ``BUFx2_ASAP7_75t_L`` driver and outputs with a 10 fF load, which the chip's
-drivers and loads must not exceed.
+drivers and loads must not exceed. At placement the port with the least
+slack is ``desc_ready``, 35 ps against its 520 ps output budget (R4, timed on
+the partitions' placed views).
 
 ``rst_core_n`` and ``presetn`` are asynchronous inputs. The block bounds their
 paths inside, and the chip must only deliver them free of glitches.
-``scan_en`` is static in ``func``.
+``scan_en`` is static in ``func``, and in test it changes only between shift
+and capture (section 9).
 
 6. Operating rules
 ==================
@@ -180,6 +196,10 @@ keep. The right column gives what the block does when a rule is broken.
      - The carrier gives not-ready responses.
    * - ``scan_en`` is low in functional operation.
      - The SRAMs are neither read nor written, and the masks are wrong.
+   * - In test, ``scan_en`` is steady for one 10 ns shift period before
+       every capture edge.
+     - Flops can capture a mix of shift and functional data, because
+       ``scan_en`` is timed over ten cycles, not one.
 
 7. Power and routing
 ====================
@@ -192,8 +212,8 @@ the bumps is outside that limit and must be budgeted by the chip.
 The block uses M1 to M7 for signals and M8 and M9 for its mesh, so no chip
 signal may be routed over it. For IR analysis each ``fakeram_256x128`` macro
 is taken at 4.5 mW and each ``fakeram_256x64`` at 2.5 mW, 184 mW for the 48
-macros. The power of the whole block comes from the testbench's ``workload``
-run, which has not been run yet.
+macros. The testbench's ``workload`` run gives the activity for the power of
+the whole block, but no power or IR analysis has been run on it yet.
 
 8. Hand-off views
 =================
@@ -213,6 +233,10 @@ Parasitics     SPEF        ``reoc_top``, ``reoc_part``    the kit's single RC se
 Constraints    SDC         ``reoc_top``, ``reoc_part``    ``func`` and ``shift``
 =============  ==========  =============================  =================================
 
+None of these views exists yet, because no level is routed. The
+partition's LEF and Liberty views that the top's placement used (R3, R4)
+rest on a placed partition without a clock tree and are not hand-off views.
+
 Each Liberty view is written in a session with a single corner, from
 constraints without a driving cell on the clock ports, so that the clock
 pin's driver is not counted into every arc. The SRAM arcs inside the block
@@ -224,8 +248,25 @@ are estimates.
 
 The block has 34 scan chains, four for each partition and two for the top,
 numbered as in the REOC interface specification, section 2.2. In ``shift``
-both clocks run at 100 MHz with ``scan_en`` high. Every flop inverts the chain
-data, because the scan flop has only a QN output, and the pattern generator
-must account for it. While ``scan_en`` is high no SRAM is enabled, so the
-memories keep their contents through a shift. The SRAMs are not on the
+both clocks run at 100 MHz with ``scan_en`` high. The following table gives
+the chain lengths of the placements R2 and R4.
+
+=================================  ===============  =====================
+Chains                             Flops            Polarity
+=================================  ===============  =====================
+4c to 4c+2, partition c            1,901 each       inverting
+4c+3, partition c                  1,902            not inverting
+32, top, ``clk_core``              3,526            from the netlist
+33, top, ``pclk``                  83               from the netlist
+=================================  ===============  =====================
+
+Every flop inverts the chain data, because the scan flop has only a QN
+output, so a chain's polarity follows the parity of its length. Lengths and
+polarities change with every placement, and the pattern generator must take
+both from the delivered netlist, not from this table.
+
+``scan_en`` reaches every scan flop over up to 850 um and is timed over ten
+cycles, so the test program must hold it steady for one 10 ns shift period
+before every capture edge. While ``scan_en`` is high no SRAM is enabled, so
+the memories keep their contents through a shift. The SRAMs are not on the
 chains, and the block has no memory built-in self-test.

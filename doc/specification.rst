@@ -44,20 +44,29 @@ The partition is instantiated with no parameter override.
 1.2 Main figures
 ----------------
 
-The following table gives the targets that size the design, with the value
-that the design is built for.
+The following table gives the targets that size the design and the figures
+measured so far. R1 to R4 are the runs of the REOC run table, and the
+workload is the top-level testbench's ``workload`` run.
 
-=========================================  ==============  ==================
-Figure                                     Target          Design
-=========================================  ==============  ==================
-``clk_core`` at SS, 0.63 V, 100 C          1.06 GHz        943.3 ps period
-Request latency, top pins to top pins      9 cycles        8 cycles
-Compile of a twelve-pattern slot           799 cycles      786 cycles
-Readout rate per carrier                   1 word/cycle    1 word/cycle
-=========================================  ==============  ==================
+=========================================  ==============  ===========================  ===========
+Figure                                     Target          Measured                     Source
+=========================================  ==============  ===========================  ===========
+``clk_core`` setup at SS, partition        WNS >= 0        +159 ps at placement         R2
+``clk_core`` setup at SS, top              WNS >= 0        +35 ps at placement,         R4
+                                                           estimate
+Request latency, top pins to top pins      9 cycles        8 cycles                     workload
+Compile of a twelve-pattern slot           799 cycles      767 cycles                   workload
+Readout rate per carrier                   1 word/cycle    1.000 word/cycle             workload
+Cells of one partition                     about 27,000    25,154 synthesized,          R1, R2
+                                                           24,579 placed
+Cells of the top's own logic               about 12,000    13,958 synthesized           R1
+=========================================  ==============  ===========================  ===========
 
-A partition is estimated at 27,000 standard cells and six SRAM macros, and the
-top at 12,000 cells, about 228,000 cells and 48 macros in all.
+With the eight partitions, about 215,200 cells are synthesized against the
+228,000 of the estimate, with 48 SRAM macros. Both levels have reached
+detailed placement. Clock trees, routing, GDS, IR drop, the complete sign-off
+run, flat timing across the levels and the change-order ECO have not been
+run, so every slack in this document is a placement figure on ideal clocks.
 
 2. Function
 ===========
@@ -157,16 +166,25 @@ contexts. Pass 0 writes every word. Pass 1 reads each word, ORs its lanes
 into it and writes it back. Even words are held in one SRAM of the buffer and
 odd words in the other. The OR is placed between ``rd_out`` and ``wd_in`` in
 the channel beside the macros, so each SRAM alternates between read and write
-and the pair takes one word per cycle. The pass 1 contexts are loaded into
-the lanes' shadow registers during pass 0.
+and the pair takes one word per cycle.
 
-Before pass 0 the sequencer reads six words (the header and five bitmap
-words) of each pass 0 pattern from the active bank, which has a single port.
-The compile therefore takes 6 x ``LANES`` + 364 x P + F cycles from the
-strobe, where F is the pipeline fill and drain, at most 22 cycles. The
-periodicity of all patterns is decided by a bit-serial remainder over the
-17-bit absolute slot number. It takes 17 cycles and overlaps the context
-load, so no divider is needed.
+The active bank has a single port. The sequencer reads the configuration
+word in the first cycle after the strobe and then the twelve pattern
+headers, one a cycle. The periodicity of all patterns is then decided by a
+bit-serial remainder over the 17-bit absolute slot number, in 17 steps, so
+no divider is needed. Pass 0 starts to stream at cycle 2 x ``LANES`` + 22
+while its bitmaps are still being loaded word by word. Word m of every
+pass 0 bitmap reaches its lane before symbol 0 first needs it, at word 6m.
+The group bitmaps and the pass 1 bitmaps are read during pass 0, and the
+pass 1 contexts are copied into the lanes in one idle cycle between the
+passes. The last word reaches its buffer, and the buffer becomes ready, 4
+cycles after the word leaves the sequencer.
+
+Counted from the edge at which the partition's input register takes the
+strobe to the edge at which the buffer becomes ready, a compile therefore
+takes
+
+    2 x ``LANES`` + 22 + 364 x P + (P - 1) + 4 cycles
 
 The following table gives the worst case at ``LANES`` = 6, with all twelve
 patterns on every symbol.
@@ -174,30 +192,39 @@ patterns on every symbol.
 =============================================  ===========
 Phase                                          Cycles
 =============================================  ===========
-Pass 0 contexts, six patterns of six words     36
+Setup before pass 0, 2 x ``LANES`` + 22        34
 Pass 0                                         364
-Pass 1, contexts loaded during pass 0          364
-Pipeline fill and drain, at most               22
-Total, against a bound of 799                  786
+Context copy between the passes                1
+Pass 1                                         364
+Pipeline drain to the ready buffer             4
+Total, against a bound of 799                  767
 =============================================  ===========
 
+A slot that needs one pass takes 34 + 364 + 4 = 402 cycles. The workload run
+measures 767 cycles for its worst slot.
+
 The following table applies the same count to the lane counts that the
-requirements accept.
+requirements accept. The figures for 7 and 8 lanes were measured in unit
+simulations of the partition with ``LANES`` overridden (run R1), and those
+for 4 and 5 lanes are computed.
 
-=========  ========  ==============  ================  ============
-``LANES``  Passes    Context load    Worst compile     Within 799
-=========  ========  ==============  ================  ============
-4          3         24              1,138             no
-5          3         30              1,144             no
-6          2         36              786               yes
-7          2         42              792               yes
-8          2         48              798               yes
-=========  ========  ==============  ================  ============
+=========  ========  =======  ==============  ============  ==========
+``LANES``  Passes    Setup    Worst compile   Within 799    Source
+=========  ========  =======  ==============  ============  ==========
+4          3         30       1,128           no            computed
+5          3         32       1,130           no            computed
+6          2         34       767             yes           workload
+7          2         36       769             yes           R1
+8          2         38       771             yes           R1
+=========  ========  =======  ==============  ============  ==========
 
-Only 6 to 8 lanes meet the bound. With 4 or 5 lanes the lanes also hold fewer
-than twelve contexts, so their figures are lower bounds. ``LANES`` = 6 is chosen because the lanes are the
-largest logic of the partition and six is the smallest count that meets the
-bound. The configuration image holds exactly 2 x ``LANES`` = 12 patterns.
+Only 6 to 8 lanes meet the bound. The sequencer is built for two passes, and
+with 4 or 5 lanes the lanes also hold fewer than twelve contexts, so the
+figures for them assume a third pass that is not built and are lower bounds.
+``LANES`` = 6 is chosen because the lanes are the largest logic of the
+partition and six is the smallest count that meets the bound. Each further
+lane adds about 2,500 cells and 2 cycles of compile time (R1). The
+configuration image holds exactly 2 x ``LANES`` = 12 patterns.
 
 2.4 Slot sequence
 -----------------
@@ -205,11 +232,11 @@ bound. The configuration image holds exactly 2 x ``LANES`` = 12 patterns.
 The compile of slot k+1 starts at the ``req_slot`` of slot k and evaluates
 periodicity on the number of slot k+1. Compiles alternate between the two
 buffers. A compile writes the buffer that slot k-1 used, and its first write
-comes at least 36 cycles after the strobe, after the last request for slot
+comes more than 30 cycles after the strobe, after the last request for slot
 k-1 has passed the SRAM read (edge 4 of section 2.5).
 
 Strobes of one carrier must be at least 1,024 cycles apart, which leaves
-238 cycles after the worst compile. Real numerologies space slots at least
+257 cycles after the worst compile. Real numerologies space slots at least
 100 times further apart (125 us, about 132,000 cycles, at 120 kHz). A strobe
 that arrives during a compile abandons it, and the abandoned slot gets
 not-ready responses as given in the REOC interface specification, section 5.3.
@@ -262,7 +289,7 @@ D0, D1     ``fakeram_256x64``    16.72 x 42    2      112 of 256  descriptor ban
 M0 to M3   ``fakeram_256x128``   16.72 x 84    4      182 of 256  mask buffer
 =========  ====================  ============  =====  ==========  ===================
 
-The macros of one partition cover 7,022 um2. Buffer 0 is {M0, M1} and
+The macros of one partition cover 7,022.4 um2. Buffer 0 is {M0, M1} and
 buffer 1 is {M2, M3}, the first of each pair holding the even words. Word
 (s, w) of a buffer is at address 13*s + w/2 of the SRAM for w mod 2, which
 uses addresses 0 to 181. The instances are ``u_desc_bank/u_bank0/u_macro``,
@@ -271,8 +298,8 @@ uses addresses 0 to 181. The instances are ``u_desc_bank/u_bank0/u_macro``,
 
 All signal pins are on the macro's west edge on M4 at a pitch of 0.288 um.
 Read data lies from 0 to 37 um above the macro's south edge, write data from
-39 to 76 um, and address, enables and clock from 78 to 84 um. Orientation MY turns
-the pin edge to the east.
+39 to 76 um, and address, enables and clock from 78 to 84 um. Orientation MY
+turns the pin edge to the east.
 
 The kit's Liberty view of these macros exists only at the typical corner
 (0.7 V, 25 C). Their instances are derated by 10% instead of 5%, and every
@@ -280,98 +307,131 @@ slack on a path to or from an SRAM is reported as an estimate.
 
 Clock gates use ``ICGx1_ASAP7_75t_L`` behind ``reoc_clock_gate``, in the
 lanes, the union, the lanes' shadow contexts and the buffers' group bitmap
-copies.
+copies. The first synthesis has 110 of them in a partition and none in the
+top.
 
 4. Floorplan
 ============
 
-No synthesis has been run for this version. Every size in this section rests
-on an estimate of the synthesized area and will be replaced by the first
-synthesis record in runs/.
+The sizes in this section follow from the first synthesis (R1) and the
+placements of the partition (R2) and the top (R4). Coordinates are in um
+from the die's south-west corner. Utilization on the routed database has not
+been measured yet.
 
 4.1 Partition size
 ------------------
 
-The core is 92 um high, because the macros are 84 um tall and are placed 4 um
-from the north and south edges. Utilization is 52%, counted as standard cells,
-taps and macros over the core area on the routed database. Scan flops
-(``SDFHx1``, 0.3645 um2 against 0.2916 um2 for ``DFFHQNx1``) add about 10% to
-the synthesized cell area, and the clock tree, timing repair and SRAM hold
-buffers about 20% more. The core area is therefore
+The following table gives the synthesized size of both levels (R1). The
+top's figures are its own logic, with the partitions as macros.
 
-    (synthesized area x 1.1 x 1.2 + taps + 7,022 um2) / 0.52
+=============================  ==============  ==============
+Figure                         ``reoc_part``   ``reoc_top``
+=============================  ==============  ==============
+Cells                          25,154          13,958
+Flops                          7,605           3,613
+Clock gates                    110             0
+Standard-cell area (um2)       3,789.3         not recorded
+=============================  ==============  ==============
 
-The following table applies it to the estimate.
+Utilization is 52%, counted as standard cells, taps and macros over the core
+area on the routed database. The core was sized with scan taken as 10% of
+the synthesized area, and the clock tree, timing repair and SRAM hold
+buffers as 20% more:
+
+    core area = (synthesized area x 1.1 x 1.2 + taps + macros) / 0.52
+
+The following table applies it to the first synthesis.
 
 ==================================================  ============
 Term                                                Area (um2)
 ==================================================  ============
-Synthesized standard cells, estimate                5,100
-After scan, x 1.1                                   5,610
-After clock tree, repair and hold buffers, x 1.2    6,732
-Taps and end caps, about 7,500 of 0.0146 um2        110
-Macros                                              7,022
-Sum                                                 13,864
-Core area, sum / 0.52                               26,660
+Synthesized standard cells (R1)                     3,789.3
+After scan, clock tree, repair and hold, x 1.32     5,001.9
+Taps and end caps                                   45
+Macros                                              7,022.4
+Sum                                                 12,069.3
+Core area, sum / 0.52                               23,210
 ==================================================  ============
 
-At a height of 92 um the core is about 290 um wide, an aspect ratio of
-3.2:1. The first full pass gives the utilization to expect at placement.
+The core is 346 rows high (93.42 um), so it is 248.454 um wide (4,601
+sites). Margins of 0.54 um east and west and 0.27 um north and south keep
+the outer rails and their vias inside the die, which is therefore
+249.534 x 93.96 um, an aspect ratio of 2.66:1. The requirements ask for
+about 3:1, which rested on an estimate of 5,100 um2. A 3:1 die of this
+height would be about 282 um wide, and the same content would fill only 46%
+of its core, so the utilization target was kept and the outline is
+narrower than 3:1.
+
+Placement (R2) gives the first measured figures. The swap to ``SDFHx1``
+(0.3645 um2 against 0.2916 um2 for ``DFFHQNx1``) adds 554 um2, 14.6% of the
+synthesized area instead of 10%. The placed cells and taps take
+4,584.6 um2, a utilization of 50.0%, which leaves about 460 um2, 10% of the
+placed cell area, for the clock tree and hold buffers before the routed
+database reaches 52%.
 
 4.2 Partition regions
 ---------------------
 
-Regions run west to east in data-flow order, as the following table gives.
-The x ranges are for a 290 um core and move with the first synthesis.
+Regions run west to east in data-flow order. The following table gives
+their x ranges in the R2 placement. The logic is not fenced, so the limits
+between the logic regions are approximate.
 
-==================  ============  ===============================================
-Region              x (um)        Contents
-==================  ============  ===============================================
-West interface      0 to 10       pins, input and status registers, clock and
-                                  reset entry
-Descriptor banks    10 to 27      D0 over D1
-Sequencer           27 to 47      slot and symbol control, context load
-Lanes               47 to 127     one horizontal band of about 15 um per lane
-Union               127 to 142    OR tree, carrier edge, pass control, write bus
-Mask buffer         142 to 241    M0, channel A, M1, M2, channel B, M3
-Readout             241 to 290    group bitmaps of both buffers, override, bank
-                                  mux, popcount, output registers, pins
-==================  ============  ===============================================
+===================  ==============  ===============================================
+Region               x (um)          Contents
+===================  ==============  ===============================================
+West interface       0 to 10.6       pins, input and status registers, clock and
+                                     reset entry
+Descriptor banks     10.6 to 27.3    D0 over D1
+Sequencer to union   27.3 to 106.2   slot and symbol control, context load, the six
+                                     lanes, and the union toward M0
+Mask buffer          106.2 to 205.1  M0, channel A, M1, M2, channel B, M3
+Readout              205.1 to 249.5  group bitmaps of both buffers, override, bank
+                                     mux, popcount, output registers, pins
+===================  ==============  ===============================================
+
+The readout region is sparsely used, because the mask buffer's flops are
+pulled west toward the lanes that feed them.
 
 4.3 Macro placement
 -------------------
 
-The following table gives the macro positions. The flow snaps them to the
-placement grid.
+The following table gives the macro positions of R2.
 
-=======  ==================  ==========  ======  ================
-Macro    x (um)              y (um)      Orient  Pin edge faces
-=======  ==================  ==========  ======  ================
-D0       10.00 to 26.72      46 to 88    MY      east, sequencer
-D1       10.00 to 26.72      4 to 46     MY      east, sequencer
-M0       142.00 to 158.72    4 to 88     MY      east, channel A
-M1       174.72 to 191.44    4 to 88     R0      west, channel A
-M2       191.44 to 208.16    4 to 88     MY      east, channel B
-M3       224.16 to 240.88    4 to 88     R0      west, channel B
-=======  ==================  ==========  ======  ================
+=======  ================  ==============  ======  ================
+Macro    x (um)            y (um)          Orient  Pin edge faces
+=======  ================  ==============  ======  ================
+D0       10.58 to 27.30    47.52 to 89.52  MY      east, sequencer
+D1       10.58 to 27.30    4.32 to 46.32   MY      east, sequencer
+M0       106.16 to 122.88  4.32 to 88.32   MY      east, channel A
+M1       138.89 to 155.61  4.32 to 88.32   R0      west, channel A
+M2       155.63 to 172.35  4.32 to 88.32   MY      east, channel B
+M3       188.35 to 205.07  4.32 to 88.32   R0      west, channel B
+=======  ================  ==============  ======  ================
 
-M1 and M2 are placed back to back. Channel A (158.72 to 174.72 um) holds the
-pin edges of M0 and M1, and channel B (208.16 to 224.16 um) those of M2 and
+Every macro is placed on a multiple of 2.16 um in y, the least common
+multiple of the 0.27 um rows and the 0.048 um M4 tracks of its pins, and on
+the 0.054 um site grid in x. The macros are 4.05 um above the core's south
+edge, which leaves rows under them. The space up to the core's north edge is
+5.37 um above M0 to M3 and 4.17 um above D0, and D0 and D1 are 1.2 um apart.
+
+M1 and M2 are placed back to back. Channel A (122.88 to 138.89 um) holds the
+pin edges of M0 and M1, and channel B (172.35 to 188.35 um) those of M2 and
 M3. Each channel holds its macros' address, write data and enable registers,
 the pass 1 OR, the word popcount and the even/odd read mux. Rows narrower
 than 14 um get no taps, so no channel is narrower than that, and both are
-16 um wide. The write bus
-crosses M0 to M2 on M6, and channel A's read bus crosses M1 to M3 on M6.
+16 um wide. The write bus crosses M0 to M2 on M6, and channel A's read bus
+crosses M1 to M3 on M6.
 
 The pin edges are the densest part of the partition, with 267 pins on each
 84 um edge. Detailed-route shorts gather at such pin edges under the power
 straps while global routing reports no overflow (ISPD 2015 Detailed
 Routing-Driven Placement Contest, section 1). No M5 strap or power via is
 placed within 3 um of a macro pin edge (the west edge of an R0 macro, the east
-edge of an MY one). The M6 straps run east to west over the pin edges
-unbroken and feed the channels. Soft blockages limit cell density in the
-mouths of the channels, and every floorplan trial is judged by the
-detailed-route shorts at the pin edges as well as by overflow.
+edge of an MY one), and the floorplan check of R2 confirms it. The M6 straps
+run east to west over the pin edges unbroken and feed the channels. Soft
+blockages limit cell density in the mouths of the channels. A global route
+of R2 shows no overflow, but the detailed-route shorts at the pin edges,
+which judge every floorplan trial, wait for the first routed run.
 
 4.4 Partition pins
 ------------------
@@ -394,32 +454,39 @@ North      none                                                   0
 South      none                                                   0
 =========  =====================================================  ======
 
-The west edge has 154 pins in 92 um, an average pitch of 0.60 um, and the
-east edge 137 pins, 0.67 um. The ``mask_*`` pins are spread along the east
-edge in bit order. Room is kept beside ``req_symbol`` for ``req_start`` and
-``req_length``, which the change order reads.
+Pins are placed on M4 from 1 um above the core's south edge to 1 um below
+its north edge, 91.42 um. The west edge has 154 pins, an average pitch of
+0.59 um, in groups from south to north: scan, status, requests, clock and
+reset near mid-height for a balanced tree, and the descriptor link. The
+``mask_*`` pins are spread along the east edge in bit order, 0.67 um apart
+on average. ``req_start`` and ``req_length`` are placed beside
+``req_symbol`` for the change order's compare.
 
 4.5 Top size
 ------------
 
-The eight partitions are stacked north to south, all R0, with plain 12 um
-channels between them. The following table derives the die size.
+The eight partitions are stacked north to south, carrier 0 at the south,
+all R0. Their origins are on multiples of 2.16 um in y and 1.728 um in x, so
+that the rows, the partitions' M4 pin tracks and the M5 and M7 tracks over
+them line up with the top's. The following table derives the die size of R4.
 
 =====================================================  ===========
 Term                                                   um
 =====================================================  ===========
-West column                                            20
-Partition width                                        290
-East column                                            12
-Width, rounded                                         325
-Eight partitions of 92 um                              736
-Seven channels of 12 um                                84
-North and south end bands, 15 um each                  30
-Height                                                 850
+Die margins, west and east                             1.08
+West column                                            20.20
+Partition width                                        249.53
+East column                                            12.15
+Width                                                  282.96
+South and north bands, 6.48 um each                    12.96
+Eight partitions of 93.96 um                           751.68
+Seven channels of 11.88 um                             83.16
+Height                                                 847.80
 =====================================================  ===========
 
-The end bands are margin for the top's boundary rows and for the APB and scan
-pins at the south end of the west edge. The die is about 325 x 850 um.
+A partition pitch of 105.84 um gives channels of 11.88 um, within the 12 um
+limit. The end bands hold the top's boundary rows. The die is
+282.96 x 847.8 um, against about 325 x 850 um estimated before synthesis.
 
 4.6 Top columns
 ---------------
@@ -430,22 +497,23 @@ the clock and reset roots. The east column holds the output registers at each
 partition's height. Over a partition the top routes only on M7, which runs
 north to south, so every east-west wire of the top uses the channels.
 
-The following table counts the top's pins from the port list in the REOC
-interface specification, section 2.1.
+The following table gives the top's pins from the port list in the REOC
+interface specification, section 2.1. Heights are counted from the south
+edge of that partition.
 
-=====  =========================================================  ======
-Edge   Ports                                                      Pins
-=====  =========================================================  ======
-West   clocks and resets                                          4
-West   ``req_*``, 38 at each partition's height                   304
-West   ``desc_*``                                                 67
-West   ``apb_*``, south end                                       81
-West   ``scan_*``, south end                                      69
-East   ``mask_*``, 137 at each partition's height                 1,096
-=====  =========================================================  ======
+=====  ==========================  =========  ===========  ========
+Edge   Ports                       Partition  Height (um)  Pins
+=====  ==========================  =========  ===========  ========
+West   ``req_*`` of carrier c      c          4 to 44      8 x 38
+West   clocks, resets, ``apb_*``   0          48 to 92     85
+West   ``scan_*``                  1          48 to 92     69
+West   ``desc_*``                  3          48 to 92     67
+East   ``mask_*`` of carrier c     c          1 to 93      8 x 137
+=====  ==========================  =========  ===========  ========
 
-The east edge has 1,096 pins in 850 um. Each carrier's 137 pins share the
-104 um of its partition and one channel, a pitch of 0.76 um.
+Each carrier's request and mask pins are placed at the height of its
+partition, the mask pins 0.67 um apart. The descriptor link enters near
+mid-height, close to the distributor.
 
 5. Clocks
 =========
@@ -490,33 +558,63 @@ is clocked with a delay equal to that pin's arrival plus the partition's own
 insertion delay. Without it, the partition insertion of up to 250 ps appears
 as skew, and each such bit would need about ten hold buffers at FF.
 
+No clock tree has been built yet, so neither target has been measured.
+
 5.3 Port budgets
 ----------------
 
 Port budgets count from the mean clock arrival at the port registers. Inputs
-are driven by ``BUFx2_ASAP7_75t_L`` and outputs load 10 fF. The top budgets
-are the specification's limits at the block's pins. The time left inside the top is the period
-less the budget and the 28 ps setup uncertainty. The partition budgets are the
-partition's share of each top-to-partition path, and are set and explained in
-the partition constraints. The following table gives the split.
+are driven by ``BUFx2_ASAP7_75t_L``. Outputs load 10 fF at the top and 5 fF
+at a partition, which is one register input and up to 20 um of wire. The
+top budgets are the specification's limits at the block's pins, and the
+time left inside the top is the period less the budget and the 28 ps setup
+uncertainty. A partition budget is the time spent outside the partition on a
+path between a top register and a partition pin. It covers about 70 ps of
+clock to output and 30 ps of skew in the top, plus 45 ps for every 100 um
+of repeated wire, with margin. The following table gives the split.
 
-=====================  ====  ================  ==============  =====================
+=====================  ====  ================  ==============  ================
 Interface              Dir   Top port budget   Left in top     Partition budget
-=====================  ====  ================  ==============  =====================
-``req_*``              in    380 ps            535 ps          see constraints
-``desc_*``             in    520 ps            395 ps          see constraints
-``desc_ready``         out   520 ps            395 ps          see constraints
-``mask_*``             out   425 ps            490 ps          see constraints
-``apb_*``              in    2.0 ns            2,972 ps        not a partition port
-``apb_*``              out   2.0 ns            2,972 ps        not a partition port
-``stat_*``             out   inside the top    inside the top  see constraints
-``rst_core_n``         in    asynchronous      synchronized    see constraints
-``scan_*``             both  ``shift`` mode    ``shift`` mode  see constraints
-=====================  ====  ================  ==============  =====================
+=====================  ====  ================  ==============  ================
+``req_*``              in    380 ps            535 ps          300 ps
+``desc_*``             in    520 ps            395 ps          450 ps
+``desc_ready``         out   520 ps            395 ps          300 ps
+``mask_*``             out   425 ps            490 ps          300 ps
+``apb_*``              in    2.0 ns            2,972 ps        not a port
+``apb_*``              out   2.0 ns            2,972 ps        not a port
+``stat_*``             out   inside the top    inside the top  300 ps
+``rst_core_n``         in    asynchronous      synchronized    300 ps
+``scan_*``             both  300 ps            615 ps          300 ps
+=====================  ====  ================  ==============  ================
 
-The top's ``desc_ready`` also has a combinational path from ``rst_core_n``
-(section 6), which is asynchronous and is bounded like the crossings of
-section 7.
+The descriptor inputs get the largest partition budget, because the
+distributor in the west column reaches the partitions over up to 450 um of
+wire. The top's ``desc_ready`` also has a combinational path from
+``rst_core_n`` (section 6), which is asynchronous and is bounded like the
+crossings of section 7.
+
+5.4 Timing at placement
+-----------------------
+
+The following table gives the timing of both levels after detailed
+placement, from the flow's own timing with 5% OCV, 10% on the SRAM
+instances, 28 ps of setup uncertainty and ideal clocks. The top is timed on
+the placed partition's abstract views, so its figures are estimates.
+
+=========================  ===================================  ==================================
+Figure                     ``reoc_part`` (R2)                   ``reoc_top`` (R4)
+=========================  ===================================  ==================================
+Setup WNS at SS            +159 ps                              +35 ps
+Setup TNS at SS            0                                    0
+Hold WNS at FF             -12 ps                               +0.1 ps
+Worst setup path           sequencer bit-serial remainder       ``desc_ready`` against its 520 ps
+                           step, 14 cells                       budget
+=========================  ===================================  ==================================
+
+The partition's hold misses come from the SRAMs' 50 ps hold time on address
+and enable pins with ideal clocks, and are left to hold repair after the
+clock tree. No level has been timed with a clock tree, extracted parasitics
+or the sign-off corners yet.
 
 6. Resets
 =========
@@ -570,22 +668,37 @@ the data has settled before it is sampled.
 
 Flops are replaced by ``SDFHx1`` after the floorplan and stitched by location
 after global placement. Every chain has one clock, and no chain ends on the
-first stage of a synchronizer. The following table lists the chains.
+first stage of a synchronizer. The following table lists the chains, with
+their lengths in the placements R2 and R4.
 
-=====================  ======  ============  ============================
-Level                  Chains  Clock         Top ports
-=====================  ======  ============  ============================
-Partition c            4       ``clk_core``  ``scan_in[4c+3:4c]``
-Top                    1       ``clk_core``  ``scan_in[32]``
-Top                    1       ``pclk``      ``scan_in[33]``
-=====================  ======  ============  ============================
+=============  ======  ============  ======================  ==============================
+Level          Chains  Clock         Top ports               Flops
+=============  ======  ============  ======================  ==============================
+Partition c    4       ``clk_core``  ``scan_in[4c+3:4c]``    1,901, 1,901, 1,901 and 1,902
+Top            1       ``clk_core``  ``scan_in[32]``         3,526
+Top            1       ``pclk``      ``scan_in[33]``         83
+=============  ======  ============  ======================  ==============================
 
-``SDFHx1`` has only a QN output, so each chain inverts the data at every flop.
-In ``shift`` both clocks run at 100 MHz. ``scan_en`` is held high by case
-analysis in the sign-off constraints. The flow's constraints leave it free,
-so that shift paths through the clock gates' enable pins are timed and
-repaired. The SRAM wrappers gate the chip and write enables with
-``scan_en``, so shifting writes no memory.
+``SDFHx1`` has only a QN output, so every flop inverts the chain data, and a
+chain inverts from end to end when its length is odd. In R2, chains 0 to 2
+of a partition invert and chain 3 does not. The lengths, and with them the
+polarities, change with every placement, so the pattern generator must take
+both from the stitched netlist.
+
+In ``shift`` both clocks run at 100 MHz, and ``scan_en`` is held high by
+case analysis in the sign-off constraints (low in ``func``). The flow's own
+constraints leave ``scan_en`` free, so that shift paths through the clock
+gates' enable pins are timed and repaired. ``scan_en`` reaches every scan
+flop of the top and the eight partitions over 850 um and cannot settle in
+one core cycle, and R3 missed setup by 380 ps on it. The flow therefore
+gives paths from ``scan_en`` ten cycles for setup, with the hold check kept
+on the launch edge. This rests on a rule for the test program, which must
+hold ``scan_en`` steady for one 10 ns shift period before every capture
+edge. The exception is in no sign-off constraint.
+
+The SRAM wrappers gate the chip and write enables with ``scan_en``, so
+shifting writes no memory. The scan shift simulation of the placed partition
+shifts through all four chains with both enables low.
 
 9. Power, layers and Vt
 =======================
@@ -611,7 +724,8 @@ Macro power for IR            4.5 mW per 256x128,         partitions' own runs
 The macros of one partition draw 23 mW, 184 mW for the block. The macros'
 supply pins on M4 are joined from the straps above, with the 3 um clearance
 of section 4.3 at their pin edges. The top's IR run feeds the mesh at the
-bump pads, not at single points.
+bump pads, not at single points. No IR run has been made at either level
+yet.
 
 9.2 Routing layers
 ------------------
@@ -624,7 +738,8 @@ partition only on M7.
 
 Cells are LVT. SLVT is used for repair on critical paths, up to 25% of the
 cells of each level, to limit standby leakage. RVT may replace LVT to recover
-leakage where slack allows.
+leakage where slack allows. After placement the partition has no SLVT cell
+(R2) and the top one (R4).
 
 10. Change order
 ================
@@ -661,14 +776,15 @@ with that reason. Both revisions are delivered and signed off.
 ======================
 
 The top-level testbench's ``workload`` run prints the lines in the following
-table, which the sign-off goals read.
+table, which the sign-off goals read. The last column gives the figures of
+the current RTL.
 
-=====================================  =========================================
-Line                                   Goal
-=====================================  =========================================
-``FIGURE compile_cycles N``            worst slot of the run, at most 799
-``FIGURE request_latency_cycles N``    at most 9, top pins to top pins
-``FIGURE readout_words_per_cycle X``   at least 1.0 per carrier, over each
+=====================================  =========================================  ========
+Line                                   Goal                                       Measured
+=====================================  =========================================  ========
+``FIGURE compile_cycles N``            worst slot of the run, at most 799         767
+``FIGURE request_latency_cycles N``    at most 9, top pins to top pins            8
+``FIGURE readout_words_per_cycle X``   at least 1.0 per carrier, over each        1.000
                                        slot's 364 back-to-back requests on all
                                        carriers, strobes 1,024 cycles apart
-=====================================  =========================================
+=====================================  =========================================  ========

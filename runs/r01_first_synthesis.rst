@@ -49,5 +49,6 @@ measured area in place of the estimate:
 
 At 346 rows (93.42 um) the core is 248.5 um wide, so the die is
 249.534 x 93.96 um, 2.66:1. The 3:1 of the plan assumed 5,100 um2. A 3:1
-outline would be about 262 um wide and 48% utilized, against the 52% target,
-so the utilization target was kept and the outline is narrower than 3:1.
+die at this height would be about 282 um wide, and the same cells would fill
+about 46% of its core on the routed database, against the 52% target. The
+utilization target was kept, so the outline is narrower than 3:1.
