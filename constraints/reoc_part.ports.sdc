@@ -16,11 +16,9 @@
 #   scan_out             top scan ports             300          0
 #
 # A register-to-register top path needs about 70 ps of clock-to-output
-# and 30 ps of skew, plus about 45 ps per 100 um of repeated wire. The
-# short paths' shares hold at least twice that, and the partition keeps
-# over 600 ps for its own edge register. The descriptor share holds
-# about 1.5 times the 300 ps expected over 450 um, which leaves the
-# partition 465 ps for the decode behind its input register.
+# and 30 ps of skew, plus about 45 ps per 100 um of repeated wire, so
+# each share holds at least twice the expected figure. The partition
+# keeps 600 ps or more for its own edge register, which needs under 100.
 
 # ----------------------------------------------------------------------
 # Derates
