@@ -287,7 +287,8 @@ shadow image becomes active, and the old active bank becomes the shadow, with
 *torn* set. A COMMIT transferred at the pins at any edge before the strobe's
 edge applies at that strobe. A COMMIT at the strobe's edge or later applies at
 the next strobe. A header sampled at the strobe's edge is checked against the
-state after the swap.
+state after the swap. A swap changes only the descriptor banks: requests in
+flight read the mask buffers and are not affected by it.
 
 5.2 Compile
 -----------
