@@ -19,23 +19,23 @@ through detailed placement. Clock trees, routing, GDS and the complete
 
 ## Targets and results
 
-Each figure names the run that produced it (runs/runs.rst).
+Each figure names the run that produced it (runs/runs.rst) and the commit it ran on.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| clk_core at SS, setup | 943.3 ps, WNS >= 0 | +159 ps (placed partition, flow timing) | R2 |
-| Top, setup at SS | WNS >= 0 | +35 ps (placed top on placed-partition views, estimate) | R4 |
-| Hold at FF | >= 0 | partition -12 ps before the clock tree and hold repair | R2 |
-| Compile of a twelve-pattern slot | <= 799 cycles | 767 cycles (`bench_compile_cycles`) | bench workload |
-| Request to mask word | <= 9 cycles | 8 cycles (`bench_request_latency_cycles`) | bench workload |
-| Readout rate | >= 1.0 word per cycle per carrier | 1.000 (`bench_readout_words_per_cycle`) | bench workload |
-| Partition cells | about 27,000 | 25,154 synthesized, 24,579 placed | R1, R2 |
-| Top cells (own) | about 12,000 | 13,958 synthesized | R1 |
-| Partition utilization | 52% (routed) | 50.0% at placement; routed not yet measured | R2 |
-| Partition outline | about 3:1 | 249.5 x 94.0 um (2.66:1) | R1, R2 |
-| Top channels | <= 12 um | 11.88 um | R4 |
+| clk_core at SS, setup | 943.3 ps, WNS >= 0 | +159 ps (placed partition, flow timing) | R2, 7ee27cc |
+| Top, setup at SS | WNS >= 0 | +35 ps (placed top on placed-partition views, estimate) | R4, 7ee27cc |
+| Hold at FF | >= 0 | partition -12 ps before the clock tree and hold repair | R2, 7ee27cc |
+| Compile of a twelve-pattern slot | <= 799 cycles | 767 cycles (`bench_compile_cycles`) | bench workload, 4ee932f |
+| Request to mask word | <= 9 cycles | 8 cycles (`bench_request_latency_cycles`) | bench workload, 4ee932f |
+| Readout rate | >= 1.0 word per cycle per carrier | 1.000 (`bench_readout_words_per_cycle`) | bench workload, 4ee932f |
+| Partition cells | about 27,000 | 25,154 synthesized, 24,579 placed | R1, R2, 7ee27cc |
+| Top cells (own) | about 12,000 | 13,958 synthesized | R1, 7ee27cc |
+| Partition utilization | 52% (routed) | 50.0% at placement; routed not yet measured | R2, 7ee27cc |
+| Partition outline | about 3:1 | 249.5 x 94.0 um (2.66:1) | R1, R2, 7ee27cc |
+| Top channels | <= 12 um | 11.88 um | R4, 7ee27cc |
 | Routing layers | partition M6, top M7 | set in the flow; not yet routed | -- |
-| SLVT share | <= 25% of cells | 0% at placement | R2 |
+| SLVT share | <= 25% of cells | 0% at placement | R2, 7ee27cc |
 | Static IR drop | 0.8% partition, 2.2% top | not yet run | -- |
 
 ## Running
@@ -82,8 +82,10 @@ placement), `make scan-part`, `make xcheck-part`, `make model-cases`.
 ## Status
 
 Closed: specification, RTL of both levels at full size (`LANES` = 6), the
-self-checking testbench (twelve runs, all passing), mutants, constraints by
-mode, and placement of both levels.
+self-checking testbench (twelve runs, all passing), mutants (30 of 30 and
+19 of 20 caught at the top), coverage of the partition RTL (passed in a
+complete partition run, which failed only on the missing routed database),
+constraints by mode, and placement of both levels.
 
 Open: clock trees, routing, GDS, hand-off views, the complete sign-off run
 at both levels, coverage, IR drop, flat timing, and the change-order ECO.
