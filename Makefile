@@ -117,6 +117,96 @@ $(PART)/views.done: $(PART)/place.done flow/lib/write_views.tcl
 	touch $@
 
 # ----------------------------------------------------------------------
+# reoc_part clock tree, routing and hand-off
+# ----------------------------------------------------------------------
+
+PART_CLOCK = flow/reoc_part/clock.tcl flow/reoc_part/clock_leaves.tcl $(PART_SDC)
+PART_ROUTE = flow/reoc_part/route.tcl
+PART_SPEF  = $(foreach corner,SS TT FF,$(PART)/routed_$(corner).spef)
+
+.PHONY: cts-part global-route-part route-part final-part report-route-part views-route-part
+
+cts-part:          $(PART)/cts.done
+global-route-part: $(PART)/global_route.done
+route-part:        $(PART)/route.done
+final-part:        $(PART)/final.done
+report-route-part: $(PART)/report_route.done
+views-route-part:  $(PART)/views_route.done
+
+# Eight threads from the tree on, since detailed routing dominates.
+ROUTE_CORES ?= 8
+
+$(PART)/cts.key: $(PART)/place.key FORCE
+	@$(KEY) $@ $< $(PART_CLOCK) $(PART_CONFIG):Clock\ tree
+
+$(PART)/global_route.key: $(PART)/cts.key FORCE
+	@$(KEY) $@ $< $(PART_ROUTE) $(PART_CONFIG):Routing
+
+$(PART)/route.key: $(PART)/global_route.key FORCE
+	@$(KEY) $@ $<
+
+$(PART)/final.key: $(PART)/route.key FORCE
+	@$(KEY) $@ $<
+
+$(PART)/report_route.key: $(PART)/final.key FORCE
+	@$(KEY) $@ $< flow/lib/report_routed.tcl constraints/reoc_part.flow.sdc
+
+$(PART)/views_route.key: $(PART)/report_route.key FORCE
+	@$(KEY) $@ $< flow/lib/write_views.tcl
+
+$(PART)/cts.done: $(PART)/place.done $(PART)/cts.key
+	$(call orfs,reoc_part) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(DONT_USE)" do-4_1_cts do-4_cts
+	cp $(PART_RESULTS)/4_cts.odb $(PART)/cts.odb
+	touch $@
+
+# Overflow and timing are judged here before detailed routing starts.
+$(PART)/global_route.done: $(PART)/cts.done $(PART)/global_route.key
+	$(call orfs,reoc_part) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(DONT_USE)" do-5_1_grt
+	sed -n '/GRT-0096/,/^Total/p' $(PART)/logs/asap7/reoc_part/base/5_1_grt.log
+	touch $@
+
+$(PART)/route.done: $(PART)/global_route.done $(PART)/route.key
+	$(call orfs,reoc_part) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(DONT_USE)" \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(PART)/final.done: $(PART)/route.done $(PART)/final.key
+	$(call orfs,reoc_part) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(DONT_USE)" \
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(PART_RESULTS)/6_final.odb $(PART)/routed.odb
+	touch $@
+
+# Extraction, SPEF and timing for each corner, clock insertion and skew,
+# pin-edge markers and utilization of the routed database.
+$(PART)/report_route.done: $(PART)/final.done $(PART)/report_route.key
+	for corner in SS TT FF; do \
+	  $(call orfs,reoc_part) run RUN_SCRIPT=$(ROOT)/flow/lib/report_routed.tcl \
+	    RUN_LOG_NAME_STEM=report_route_$$corner REOC_DB=$(PART)/routed.odb \
+	    REOC_SDC=constraints/reoc_part.flow.sdc REOC_CORNER=$$corner \
+	    REOC_SPEF=$(PART)/routed_$$corner.spef REOC_REPORTS=$(PART)/reports/route \
+	    REOC_DRC=$(PART)/reports/asap7/reoc_part/base/5_route_drc.rpt; \
+	done
+	cat $(PART)/reports/route/summary_*.txt
+	touch $@
+
+# Hand-off views of the routed partition. Each Liberty corner is written
+# in a session of its own from that corner's SPEF.
+$(PART)/views_route.done: $(PART)/report_route.done $(PART)/views_route.key
+	mkdir -p $(PART)/handoff
+	for corner in SS TT FF; do \
+	  $(call orfs,reoc_part) run RUN_SCRIPT=$(ROOT)/flow/lib/write_views.tcl \
+	    RUN_LOG_NAME_STEM=views_route_$$corner REOC_DB=$(PART)/routed.odb \
+	    REOC_SDC=constraints/reoc_part.flow.sdc REOC_CORNER=$$corner \
+	    REOC_SPEF=$(PART)/routed_$$corner.spef REOC_VIEWS=$(PART)/handoff; \
+	  cp $(PART)/routed_$$corner.spef $(PART)/handoff/reoc_part_$$corner.spef; \
+	done
+	cp $(PART_RESULTS)/6_final.gds $(PART)/handoff/reoc_part.gds
+	cp $(PART_RESULTS)/6_final.v $(PART)/handoff/reoc_part.v
+	cp constraints/reoc_part.func.sdc constraints/reoc_part.shift.sdc \
+	  constraints/reoc_part.ports.sdc $(PART)/handoff/
+	touch $@
+
+# ----------------------------------------------------------------------
 # reoc_part checks
 # ----------------------------------------------------------------------
 

@@ -4,8 +4,8 @@
 
 # Run by make through ORFS (make run), once for each corner, so that a
 # view never mixes the corners' clock-to-output. REOC_DB, REOC_SDC,
-# REOC_CORNER (SS, TT or FF) and REOC_VIEWS name the inputs and the
-# output folder.
+# REOC_CORNER (SS, TT or FF), REOC_VIEWS and, for a routed block,
+# REOC_SPEF name the inputs and the output folder.
 
 set corner $::env(REOC_CORNER)
 set design $::env(DESIGN_NAME)
@@ -21,9 +21,19 @@ read_db $::env(REOC_DB)
 # no driving cell on the clock port, which the model would count into
 # every arc
 set ::reoc_views 1
-read_sdc $::env(REOC_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# A routed block brings its tree and that corner's SPEF (REOC_SPEF).
+# The placed one is estimated with an ideal clock.
+if {[info exists ::env(REOC_SPEF)]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(REOC_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(REOC_SPEF)
+} else {
+  read_sdc $::env(REOC_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${design}_$corner $::env(REOC_VIEWS)/${design}_$corner.lib
 

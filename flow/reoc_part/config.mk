@@ -78,3 +78,37 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(REOC_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(REOC_FLOW)/place_repair.tcl
 export SKIP_REPORT_METRICS    = 1
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# SRAM clock pins join the register tree after it is built, and timing
+# is repaired only then, against port budgets that count from the
+# tree's mean arrival.
+export PRE_CTS_TCL            = $(REOC_FLOW)/clock.tcl
+export POST_CTS_TCL           = $(REOC_FLOW)/clock_leaves.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export REOC_FLOW_SDC          = $(REOC_ROOT)/constraints/reoc_part.flow.sdc
+
+# BUFx12 throughout, with leaf clusters of at most 20 sinks within
+# 40 um. With the stock BUFx24 tree the leaves of the ungated registers
+# came 115 ps later than those behind the clock gates.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
+                  -sink_clustering_size 20 -sink_clustering_max_diameter 40
+
+# Hold is repaired at FF with 12 ps over the SDC's 8 ps, for TT, which
+# the flow does not load, and for flat timing at the top.
+export HOLD_SLACK_MARGIN      = 12
+export SETUP_SLACK_MARGIN     = 0
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+export FASTROUTE_TCL = $(REOC_FLOW)/route.tcl
+
+# Hold repair stalls on the same endpoints after the tree (RSZ-0060 at
+# its buffer limit), and in this stage the error would end the run. The
+# tree stage repairs, and global routing only routes.
+export SKIP_INCREMENTAL_REPAIR = 1
