@@ -24,13 +24,12 @@ R1     7ee27cc  reoc_top   synthesis   --      --        --     --        --   -
 R2     7ee27cc  reoc_part  placement   +159.0  0         -12.1  0 (1)     --   4,585     r02_partition_place
 R3     7ee27cc  reoc_top   placement   -379.8  -128,544  +2.1   --        --   2,722     r03_top_place
 R4     7ee27cc  reoc_top   placement   +35.0   0         +0.1   --        --   2,734     r03_top_place
-R5     (2)      reoc_part  clock tree  +97.9   0         -26.8  --        --   5,290     r04_partition_clock_route
-R6     (2)      reoc_part  global rte  +67.8   0         -36.3  0         --   5,290     r04_partition_clock_route
+R5     c5260a2  reoc_part  clock tree  +97.9   0         -26.8  --        --   5,290     r04_partition_clock_route
+R6     c5260a2  reoc_part  global rte  +67.8   0         -36.3  0         --   5,290     r04_partition_clock_route
 =====  =======  =========  ==========  ======  ========  =====  ========  ===  ========  ===================
 
 (1) from a global route of the placed database, run as a probe.
 
-(2) the flow of the commit that adds the clock tree and routing stages.
 
 2. Stage reached
 ================
