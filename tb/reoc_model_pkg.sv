@@ -206,6 +206,8 @@ package reoc_model_pkg;
     int          buffer_slot   [CARRIERS][2];
     int          buffer_passes [CARRIERS][2];
     longint      buffer_start  [CARRIERS][2];
+    int          buffer_serial [CARRIERS][2];
+    int          last_serial   [CARRIERS];
     row_t        buffer_rows   [CARRIERS][2][SYMBOLS];
     row_t        buffer_group1 [CARRIERS][2];
     row_t        buffer_group2 [CARRIERS][2];
@@ -271,7 +273,9 @@ package reoc_model_pkg;
           buffer_slot[c][b]   = -1;
           buffer_passes[c][b] = 0;
           buffer_start[c][b]  = 0;
+          buffer_serial[c][b] = 0;
         end
+        last_serial[c]        = 0;
         active_bank[c]        = 0;
         pending[c]            = 1'b0;
         torn[c]               = 1'b1;
@@ -395,6 +399,8 @@ package reoc_model_pkg;
       buffer_slot[c][b]   = slot;
       buffer_passes[c][b] = passes;
       buffer_start[c][b]  = edge_index;
+      last_serial[c]++;
+      buffer_serial[c][b] = last_serial[c];
       for (int s = 0; s < SYMBOLS; s++) begin
         row_t row;
         row = edge_mask;
@@ -525,11 +531,8 @@ package reoc_model_pkg;
               buffer_slot[c][i] == current_slot[c])
             note_sequence_error($sformatf("carrier %0d request at %0d for a slot near the end of its compile",
                                           c, edge_index));
-      if (current_valid[c] && symbol <= 13 && word <= 25)
-        for (int i = 0; i < 2; i++)
-          if (buffer_state[c][i] == READY && buffer_sfn[c][i] == current_sfn[c] &&
-              buffer_slot[c][i] == current_slot[c])
-            b = i;
+      if (symbol <= 13 && word <= 25)
+        b = serving_buffer(c);
 
       if (b < 0) begin
         mask  = '1;
@@ -557,12 +560,20 @@ package reoc_model_pkg;
       end
     endfunction
 
-    function bit current_served(int c);
+    // When both buffers are ready with the current slot, which repeated
+    // slot numbers at the strobes cause, the later compile is served.
+    function int serving_buffer(int c);
+      int b;
+      b = -1;
       for (int i = 0; i < 2; i++)
         if (current_valid[c] && buffer_state[c][i] == READY && buffer_sfn[c][i] == current_sfn[c] &&
-            buffer_slot[c][i] == current_slot[c])
-          return 1'b1;
-      return 1'b0;
+            buffer_slot[c][i] == current_slot[c] && (b < 0 || buffer_serial[c][i] > buffer_serial[c][b]))
+          b = i;
+      return b;
+    endfunction
+
+    function bit current_served(int c);
+      return serving_buffer(c) >= 0;
     endfunction
 
     // ------------------------------------------------------------------

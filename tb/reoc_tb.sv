@@ -168,6 +168,11 @@ module reoc_tb;
   longint       masks_from    = -1;
   bit           ready_checked = 1'b0;
 
+  // After scan_en the outputs are judged again once a core reset acts
+  logic         scan_en_drive = 1'b0;
+  bit           scan_shifted  = 1'b0;
+  longint       judged_from   = -1;
+
   // expected responses, indexed by the cycle in which they are presented
   longint       ring_tag        [CARRIERS][RING];
   logic [127:0] ring_word       [CARRIERS][RING];
@@ -288,7 +293,7 @@ module reoc_tb;
       valid    = mask_valid[c];
       word     = mask_word[128 * c +: 128];
       count    = mask_count[8 * c +: 8];
-      if (masks_from >= 0 && n >= masks_from) begin
+      if (masks_from >= 0 && n >= masks_from && n >= judged_from && !scan_shifted) begin
         if (valid !== expected)
           fail($sformatf("carrier %0d mask_valid %b, expected %b", c, valid, expected));
         else if (expected) begin
@@ -338,6 +343,9 @@ module reoc_tb;
         if (masks_from < 0)
           masks_from = n + 3;
         ready_checked = 1'b1;
+        if (scan_shifted)
+          judged_from = n + 3;
+        scan_shifted = 1'b0;
         model.reset(n);
         cancel_responses(n + 3);
       end
@@ -399,6 +407,8 @@ module reoc_tb;
       end
     end
 
+    scan_en = scan_en_drive;
+
     // descriptor link
     if (desc_queue.size() > 0 && desc_queue[0].not_before <= e) begin
       word       = desc_queue[0];
@@ -415,7 +425,7 @@ module reoc_tb;
     // desc_ready follows the reset combinationally
     #0.05;
     ready_expected = rst_core_n && (n >= reset_rise + 6);
-    if (ready_checked && desc_ready !== ready_expected)
+    if (ready_checked && !scan_shifted && n >= judged_from && desc_ready !== ready_expected)
       fail($sformatf("desc_ready %b, expected %b", desc_ready, ready_expected));
     transfer = desc_valid && desc_ready === 1'b1;
     if (transfer) begin
@@ -1319,6 +1329,35 @@ module reoc_tb;
       check_carrier(3);
       check_status(6);
 
+      // scan_en with both clocks running, then both resets. A netlist with
+      // stitched chains shifts every flop meanwhile, so the outputs are
+      // judged again once the core reset acts. The resets must leave the
+      // state of power-up, and new images must work.
+      wait_requests_done();
+      wait_desc_idle();
+      scan_shifted  = 1'b1;
+      scan_en_drive = 1'b1;
+      wait_cycles(80);
+      scan_en_drive = 1'b0;
+      initial_reset();
+      expect_pclk('h004, 32'h0);
+      for (int c = 0; c < CARRIERS; c++) begin
+        check_status(c);
+        check_counters(c);
+      end
+      check_compile(6);
+      check_symbols(6);
+      for (int c = 0; c < CARRIERS; c++)
+        random_image(c, 275 - 3 * c, c % 2, 4 + c);
+      load_all();
+      e = soon() + 4;
+      strobe_all(e);
+      e = next_edge(e, 1030);
+      strobe_all(e);
+      request_all(e);
+      wait_requests_done();
+      check_carrier(6);
+
       // a reset shorter than two pclk periods during a STATUS read
       wait_quiet(4, 3, 1'b0);
       status_before = model.status_word(4, buffers_swapped[4]);
@@ -1468,11 +1507,14 @@ module reoc_tb;
       for (int i = 0; i < 5; i++)
         send_word(1'b0, random64());
 
-      // COMMIT while torn after reset
+      // COMMIT while torn after reset, and after a complete WRITE that
+      // does not start at word 0
       for (int c = 0; c < CARRIERS; c++)
         commit(c);
       for (int c = 0; c < CARRIERS; c++) begin
         random_image(c, 275, c % 4, 12);
+        write_words(c, 1 + 13 * c, 12);
+        commit(c);
         write_image(c);
       end
       wait_desc_idle();
@@ -1774,45 +1816,86 @@ module reoc_tb;
     // Run: periodicity
     // ====================================================================
 
+    // Absolute number of the slot compiled at a strobe with this number
+    function automatic int compiled_absolute(int sfn, int slot, int mu);
+      slot++;
+      if (slot == slots_per_frame(mu)) begin
+        slot = 0;
+        sfn  = (sfn + 1) % 1024;
+      end
+      return sfn * slots_per_frame(mu) + slot;
+    endfunction
+
+    // Pattern p on symbol p alone, with a period of each kind. Pattern 6
+    // has the prime period 13 and its offset on the first slot compiled
+    // from the image, so that a compile that takes a wrong mu misses it.
+    function automatic void periodic_image(int c, int mu, int sfn, int slot);
+      int periods [PATTERNS] = '{10, 20, 0, 1, 7, 5, 13, 40, 3, 160, 1023, 2};
+      int offsets [PATTERNS] = '{5, 13, 3, 0, 3, 5, 0, 17, 2, 33, 1000, 1};
+      new_image(c, 275 - 7 * c, mu);
+      for (int p = 0; p < PATTERNS; p++) begin
+        int base;
+        int offset;
+        base   = 16 + 8 * p;
+        offset = (periods[p] > 1) ? (offsets[p] + 3 * c) % periods[p] : offsets[p];
+        // on even carriers pattern 5 has an offset at its period, so it never applies
+        if (p == 5 && c % 2 == 0)
+          offset = periods[p];
+        if (p == 6)
+          offset = compiled_absolute(sfn, slot, mu) % periods[p];
+        images[c][base] = pattern_header(1, (p % 3) == 0, p % 4, 12'h111 << (p % 4), 14'h0001 << p,
+                                         periods[p], offset);
+        set_prbs(images[c], base + 1, 10 * p, 10 * p + 40 + c);
+      end
+    endfunction
+
     task automatic test_periodicity();
-      int     periods [PATTERNS] = '{10, 20, 0, 1, 7, 5, 10, 40, 3, 160, 1023, 2};
-      int     offsets [PATTERNS] = '{5, 13, 3, 0, 3, 5, 0, 17, 2, 33, 1000, 1};
+      localparam int SWAP = 7;
+      int     first_mu   [CARRIERS] = '{0, 0, 0, 0, 1, 1, 2, 3};
+      int     second_sfn [CARRIERS];
       longint e;
       int     slots;
 
       initial_reset();
       for (int c = 0; c < CARRIERS; c++) begin
-        int mu;
-        mu = (c < 4) ? 0 : (c < 6) ? 1 : c - 4;
-        new_image(c, 275 - 7 * c, mu);
-        for (int p = 0; p < PATTERNS; p++) begin
-          int base;
-          int offset;
-          base   = 16 + 8 * p;
-          offset = (periods[p] > 1) ? (offsets[p] + 3 * c) % periods[p] : offsets[p];
-          // on even carriers pattern 5 has an offset at its period, so it never applies
-          if (p == 5 && c % 2 == 0)
-            offset = periods[p];
-          images[c][base] = pattern_header(1, (p % 3) == 0, p % 4, 12'h111 << (p % 4), 14'h0001 << p,
-                                           periods[p], offset);
-          set_prbs(images[c], base + 1, 10 * p, 10 * p + 40 + c);
-        end
         // frame number 1023 on odd carriers, so the frame count wraps
-        set_numbering(c, (c % 2) ? 1023 : 511, slots_per_frame(mu) - 6 + c % 3);
+        carrier_mu[c] = first_mu[c];
+        set_numbering(c, (c % 2) ? 1023 : 511, slots_per_frame(first_mu[c]) - 6 + c % 3);
+        periodic_image(c, first_mu[c], next_sfn[c], next_slot[c]);
+        second_sfn[c] = 200 + 37 * c;
       end
       load_all();
 
+      // Requests in two slots of three. At the strobe of slot SWAP every
+      // carrier swaps to an image with the other numerology, 3 - mu, and
+      // is numbered afresh, so that every bit of mu is seen both ways.
       e = soon() + 4;
-      slots = 13;
+      slots = 14;
       strobe_all(e);
       for (int slot = 0; slot < slots; slot++) begin
         longint next;
-        next = e + 1024;
+        int     index;
+        next  = e + 1024;
+        index = slot + 1;
+        if (slot == 1) begin
+          wait_edge(e + 10);
+          for (int c = 0; c < CARRIERS; c++) begin
+            int mu;
+            mu = 3 - first_mu[c];
+            periodic_image(c, mu, second_sfn[c], slots_per_frame(mu) - 3);
+            write_image(c);
+          end
+        end
         wait_edge(e + 800);
-        if (slot + 1 < slots) begin
+        if (index == SWAP)
+          for (int c = 0; c < CARRIERS; c++) begin
+            commit(c);
+            carrier_mu[c] = 3 - first_mu[c];
+            set_numbering(c, second_sfn[c], slots_per_frame(carrier_mu[c]) - 3);
+          end
+        if (index < slots) begin
           strobe_all(next);
-          // requests in every third slot only
-          if (slot % 3 == 0)
+          if (index % 3 != 0 && index != SWAP)
             request_all(next);
         end
 
@@ -1825,16 +1908,34 @@ module reoc_tb;
       wait_requests_done();
       for (int c = 0; c < CARRIERS; c++)
         check_status(c);
-      info($sformatf("%0d slots with strobes, requests in every third, frame 1023 wraps to 0 on odd carriers", slots));
-      info($sformatf("%0d compiles, %0d responses checked", model.compile_total, responses_checked));
+      info($sformatf("%0d slots with strobes, requests in two of three, frame 1023 wraps to 0 on odd carriers", slots));
+      info($sformatf("every carrier swaps to mu 3 - mu at slot %0d, %0d compiles, %0d responses checked",
+                     SWAP, model.compile_total, responses_checked));
     endtask
 
     // ====================================================================
     // Run: strobe_spacing
     // ====================================================================
 
+    // Every RE of every symbol in the mask and in both groups
+    function automatic void dense_image(int c);
+      new_image(c, 275, carrier_mu[c]);
+      for (int m = 1; m <= 10; m++)
+        images[c][m] = '1;
+      for (int p = 0; p < PATTERNS; p++) begin
+        for (int m = 0; m < 6; m++)
+          images[c][16 + 8 * p + m] = random64();
+        images[c][16 + 8 * p][0] = 1'b0;
+      end
+      images[c][16] = pattern_header(1, 1, 0, 12'h000, 14'h3fff, 0, 0);
+      for (int m = 1; m <= 5; m++)
+        images[c][16 + m] = '1;
+    endfunction
+
     task automatic test_strobe_spacing();
       longint e;
+      int     repeat_sfn  [CARRIERS];
+      int     repeat_slot [CARRIERS];
 
       initial_reset();
       for (int c = 0; c < CARRIERS; c++) begin
@@ -1896,6 +1997,42 @@ module reoc_tb;
       wait_requests_done();
       for (int c = 0; c < CARRIERS; c++)
         check_carrier(c);
+
+      // Repeated slot numbers. Two strobes with one number compile the next
+      // slot from a dense image and then from a random one, so both buffers
+      // hold it when it opens, and the later compile must be served from
+      // the strobe's edge on. The second round uses the other buffer.
+      for (int round = 0; round < 2; round++) begin
+        for (int c = 0; c < CARRIERS; c++) begin
+          if (round == 1) begin
+            set_numbering(c, repeat_sfn[c], repeat_slot[c]);
+            advance_numbering(c);
+          end
+          repeat_sfn[c]  = next_sfn[c];
+          repeat_slot[c] = next_slot[c];
+          dense_image(c);
+        end
+        load_all();
+        for (int copy = 0; copy < 2; copy++) begin
+          e = next_edge(e, 1030);
+          for (int c = 0; c < CARRIERS; c++) begin
+            set_numbering(c, repeat_sfn[c], repeat_slot[c]);
+            strobe_carrier(c, e);
+          end
+          wait_edge(e + 1);
+          if (copy == 0) begin
+            for (int c = 0; c < CARRIERS; c++)
+              random_image(c, 275, carrier_mu[c], 6);
+            load_all();
+          end
+        end
+        e = next_edge(e, 1030);
+        strobe_all(e);
+        request_all(e);
+        wait_requests_done();
+        check_status(round);
+        check_counters(7 - round);
+      end
       info($sformatf("%0d abandoned compiles, %0d not-ready and %0d served responses",
                      model.overrun_total, model.not_ready_total, model.served_total));
     endtask
@@ -1972,16 +2109,40 @@ module reoc_tb;
       for (int c = 4; c < CARRIERS; c++)
         check_carrier(c);
 
-      // Every pattern with an RE mask of all ones, then of none, on PRBs of
-      // its own, so that each lane's mask bits show in both passes. In the
-      // second image pattern 6 alone shows, and pattern 11 is disabled.
-      for (int step = 0; step < 2; step++) begin
+      // Every pattern on PRBs of its own, so that each lane's mask bits
+      // show in both passes. The four images give every RE mask all ones,
+      // then none (pattern 6 all ones, patterns 0 to 5 and 11 disabled with
+      // all ones), then one CDM group of 1 or 2 REs and then one of 4, from
+      // a start that moves with pattern and carrier.
+      for (int step = 0; step < 4; step++) begin
+        wait_edge(e + 1);
         for (int c = 0; c < CARRIERS; c++) begin
           new_image(c, 275, 0);
           for (int p = 0; p < PATTERNS; p++) begin
+            bit          enable;
             logic [11:0] re;
-            re = (step == 0 || p == 6) ? 12'hfff : 12'h000;
-            images[c][16 + 8 * p] = pattern_header(step == 0 || p != 11, 0, step, re, 14'h3fff, 0, 0);
+            int          cdm;
+            enable = 1'b1;
+            case (step)
+              0: begin
+                re  = 12'hfff;
+                cdm = 0;
+              end
+              1: begin
+                enable = (p >= 6 && p <= 10);
+                re     = (p > 6 && p <= 10) ? 12'h000 : 12'hfff;
+                cdm    = 1;
+              end
+              2: begin
+                re  = 12'h001 << ((5 * p + c) % 12);
+                cdm = (p < 6) ? 0 : 1;
+              end
+              default: begin
+                re  = 12'h001 << ((3 * p + c) % 12);
+                cdm = (p < 6) ? 2 : 3;
+              end
+            endcase
+            images[c][16 + 8 * p] = pattern_header(enable, 0, cdm, re, 14'h3fff, 0, 0);
             for (int m = 1; m <= 5; m++)
               images[c][16 + 8 * p + m] = '0;
             set_prbs(images[c], 16 + 8 * p + 1, 22 * p, 22 * p + 21);
@@ -2074,6 +2235,7 @@ module reoc_tb;
       for (int c = 0; c < CARRIERS; c++) begin
         core_write(c, STATUS, 32'h1 << (c % 3));
         check_status(c);
+        check_counters(c);
         check_compile(c);
         core_write(c, (c % 2) ? NOT_READY : DESC_ERROR, 32'hffffffff);
         check_status(c);
