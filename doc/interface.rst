@@ -88,7 +88,9 @@ read by the base revision. The change order reads them (section 8).
 Each partition has four chains. Chain ``4*c + i`` of the top ports is chain
 ``i`` of carrier ``c``. Chain 32 holds the top's own ``clk_core`` registers and
 chain 33 its ``pclk`` registers. In the RTL the scan outputs are driven low,
-and the chains are stitched after placement. While ``scan_en`` is high every
+and the chains are stitched after placement. Shifting changes every
+register, so both resets must be applied after ``scan_en`` has been high
+and before functional operation. While ``scan_en`` is high every
 SRAM's chip enable and write enable are held low, so shifting changes no
 memory.
 
@@ -320,7 +322,8 @@ buffer becomes empty, the carrier's ``OVERRUN`` status bit is set, and the new
 compile starts as in 5.2. The abandoned slot's requests then get not-ready
 responses. A strobe in the same cycle as the end of a compile finds the
 compile complete. A strobe within four cycles of the previous one, before
-that one's compile has started, sets ``OVERRUN`` and starts no compile. A
+that one's compile has started, sets ``OVERRUN``, and only the later strobe's
+compile runs. A
 strobe closer than 1,024 cycles to the previous one but after the end of
 its compile starts the next compile as usual. An abandoned compile leaves
 ``COMPILE`` unchanged.
@@ -333,7 +336,10 @@ slot number that it holds, and its own copy of both group bitmaps, which it
 takes from the active image when its compile starts. Core reset makes both
 buffers empty. A request is served from the buffer that is ready and holds
 the current slot. When both are ready with the same slot number, which a
-repeated slot number at the strobes can cause, the later compile is served. The buffer that a compile writes held the slot before the
+repeated slot number at the strobes can cause, the later compile is served.
+With repeated slot numbers, the buffer that a new compile writes still
+serves requests sampled at the strobe's edge and the four edges after it,
+and returns not-ready from then on. The buffer that a compile writes held the slot before the
 current one, and its first word is written at least 30 cycles after the
 strobe, after every request for that slot has been read.
 
@@ -434,6 +440,9 @@ APB core registers         accesses complete with ``pslverr`` while the
 
 Edges are counted for ``rst_core_n`` changing between edges, away from an
 edge. A change close to an edge can shift every figure by one cycle.
+``rst_core_n`` must stay low for at least one ``clk_core`` period. A shorter
+pulse that no edge samples can leave ``desc_ready`` high for one cycle at
+the second edge after it.
 
 A core reset that is shorter than two ``pclk`` periods may not be seen by the
 ``pclk`` domain. An APB access to a core register that it meets completes

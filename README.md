@@ -83,7 +83,8 @@ placement), `make scan-part`, `make xcheck-part`, `make model-cases`.
 
 Closed: specification, RTL of both levels at full size (`LANES` = 6), the
 self-checking testbench (twelve runs, all passing), mutants (30 of 30 and
-19 of 20 caught at the top), coverage of the partition RTL (passed in a
+20 of 20 caught at the top on the default draw; survivors at other draws
+and at the partition are listed in runs/r05_bench_mutants.rst), coverage of the partition RTL (passed in a
 complete partition run, which failed only on the missing routed database),
 constraints by mode, and placement of both levels.
 
