@@ -322,13 +322,17 @@ check-floorplan-top: $(TOP)/global_place.done
 	  RUN_LOG_NAME_STEM=check_floorplan REOC_DB=$(TOP_RESULTS)/3_3_place_gp.odb \
 	  REOC_SDC=constraints/reoc_top.flow.sdc
 
+include flow/reoc_top/stages.mk
+
 # ----------------------------------------------------------------------
 # Own checks and continuous integration
 # ----------------------------------------------------------------------
 
 include flow/checks.mk
+include flow/measure.mk
+include flow/flat.mk
 
-.PHONY: ci model-cases
+.PHONY: ci model-cases signoff
 
 # Regenerates the replay files that the bench's model_replay run reads.
 model-cases:
@@ -336,3 +340,8 @@ model-cases:
 
 ci:
 	NUM_CORES=6 scripts/ci.sh
+
+# Every level from its sources to GDS, then the sign-off command and the
+# own checks. It takes hours and runs outside CI.
+signoff:
+	scripts/signoff.sh

@@ -1,0 +1,65 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------
+# signoff.sh  every level to GDS, sign-off and own checks
+# ----------------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+LOGS=build/signoff_all
+mkdir -p "$LOGS"
+rm -f "$LOGS"/*.status
+
+# Run one named step, log it, and record its outcome.
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "$LOGS/$name.log" 2>&1; then
+        echo "pass" > "$LOGS/$name.status"
+        printf 'PASS  %-22s %6d s\n' "$name" $((SECONDS - start))
+    else
+        echo "fail" > "$LOGS/$name.status"
+        printf 'FAIL  %-22s %6d s  (%s)\n' "$name" $((SECONDS - start)) "$LOGS/$name.log"
+        tail -5 "$LOGS/$name.log" | sed 's/^/      /'
+    fi
+}
+
+PART_DB=build/reoc_part/routed.odb
+TOP_DB=build/reoc_top/routed.odb
+
+# ----------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------
+
+# The top reads the routed partition's hand-off views.
+step part_layout        make --no-print-directory views-route-part
+step top_layout         make --no-print-directory handoff-top REOC_VIEWS=build/reoc_part/handoff
+
+# ----------------------------------------------------------------------
+# Sign-off command
+# ----------------------------------------------------------------------
+
+step signoff_part       signoff run signoff/reoc_part.toml --out build/signoff/reoc_part
+step signoff_top        signoff run signoff/reoc_top.toml --out build/signoff/reoc_top
+
+# ----------------------------------------------------------------------
+# Own checks on the routed netlists and databases
+# ----------------------------------------------------------------------
+
+rm -f build/checks/reoc_part.v build/checks/reoc_top.v
+step scan_part          make --no-print-directory scan-part CHECKS_PART_DB=$PART_DB
+step scan_top           make --no-print-directory scan-top CHECKS_PART_DB=$PART_DB CHECKS_TOP_DB=$TOP_DB
+step scan_fault         make --no-print-directory scan-fault CHECKS_PART_DB=$PART_DB
+step xcheck_rtl         make --no-print-directory xcheck-rtl
+step xcheck_part        make --no-print-directory xcheck-part CHECKS_PART_DB=$PART_DB
+step xcheck_top         make --no-print-directory xcheck-top CHECKS_PART_DB=$PART_DB CHECKS_TOP_DB=$TOP_DB
+step xcheck_fault       make --no-print-directory xcheck-fault
+step measure            make --no-print-directory measure
+step measure_faults     make --no-print-directory measure-faults
+step flat_timing        make --no-print-directory flat-timing
+step flat_timing_fault  make --no-print-directory flat-timing-fault
+
+passed=$(grep -l pass "$LOGS"/*.status 2>/dev/null | wc -l)
+failed=$(grep -l fail "$LOGS"/*.status 2>/dev/null | wc -l)
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
