@@ -174,13 +174,14 @@ class Carrier:
 
     # packets
     def error(self):
+        # every refused or cut packet tears the shadow image
+        self.torn = True
         self.desc_error = True
         self.desc_error_count = min(self.desc_error_count + 1, COUNT_MAX)
 
     def header(self, word):
         if self.write_end is not None:
             self.write_end = None
-            self.torn = True
             self.error()
 
         opcode = field(word, 63, 60)
@@ -203,9 +204,9 @@ class Carrier:
         self.shadow[self.write_next] = word
         self.write_next += 1
         if self.write_next == self.write_end:
-            self.write_end = None
-            if self.write_start == 0:
+            if self.write_start == 0 and self.write_end == IMAGE_WORDS:
                 self.torn = False
+            self.write_end = None
 
     # slot strobe
     def strobe(self, sfn, slot, overrun=False):

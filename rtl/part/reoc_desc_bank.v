@@ -30,7 +30,7 @@ module reoc_desc_bank #(
     reg       write_open;
     reg [7:0] write_address;
     reg [7:0] write_end;
-    reg       write_from_zero;
+    reg       write_whole;
     reg       error_owed;
 
     // ------------------------------------------------------------------
@@ -53,11 +53,14 @@ module reoc_desc_bank #(
     wire [7:0] address = desc_data_e2[7:0];
     wire [8:0] end_sum = address + length;
 
+    // An image is one WRITE packet of every word from address 0. Any other
+    // packet refused for this carrier tears the shadow as well, so that a
+    // commit can activate only an image whose every packet was stored.
     wire write_cut = header & write_open;
-    wire torn_now  = flag_torn | swap | write_cut;
+    wire torn_now  = flag_torn | swap | write_cut | header_error;
 
     wire write_ok  = (opcode == 4'd1) & (length != 8'd0) & (end_sum <= IMAGE_WORDS);
-    wire commit_ok = (opcode == 4'd2) & ~torn_now;
+    wire commit_ok = (opcode == 4'd2) & ~(flag_torn | swap | write_cut);
 
     wire accept_write  = header & ~pending_now & write_ok;
     wire accept_commit = header & ~pending_now & commit_ok;
@@ -84,7 +87,7 @@ module reoc_desc_bank #(
         if (accept_write) begin
             write_address   <= address;
             write_end       <= end_sum[7:0];
-            write_from_zero <= address == 8'd0;
+            write_whole     <= (address == 8'd0) & (end_sum == IMAGE_WORDS);
         end else if (write_word) begin
             write_address   <= address_next;
         end
@@ -104,7 +107,7 @@ module reoc_desc_bank #(
             active_bank  <= active_bank ^ swap;
             flag_active  <= flag_active | swap;
             flag_pending <= pending_now | accept_commit;
-            flag_torn    <= torn_now & ~(write_last & write_from_zero);
+            flag_torn    <= torn_now & ~(write_last & write_whole);
         end
     end
 

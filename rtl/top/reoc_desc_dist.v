@@ -5,7 +5,7 @@
 module reoc_desc_dist (
     input  wire        clk,
     input  wire        rst_n,
-    input  wire        rst_sync_n,
+    input  wire        rst_stage_n,
 
     input  wire        desc_valid,
     input  wire        desc_first,
@@ -29,15 +29,17 @@ module reoc_desc_dist (
     // Link handshake
     // ------------------------------------------------------------------
 
-    // The reset synchronizer output falls with rst_core_n, before the
-    // synchronous reset reaches ready_q, so no word is taken in between.
-    assign desc_ready = ready_q & rst_sync_n;
+    // desc_ready is a register output, so it changes only after a clk
+    // edge. rst_stage_n is the reset stage whose assertion is already
+    // synchronized, one edge ahead of rst_n: ready_q falls on the same
+    // edge as rst_n, and the words taken up to then are cut by the reset.
+    assign desc_ready = ready_q;
 
     always @(posedge clk) begin
         if (!rst_n)
             ready_q <= 1'b0;
         else
-            ready_q <= &part_desc_ready;
+            ready_q <= rst_stage_n & (&part_desc_ready);
     end
 
     // ------------------------------------------------------------------

@@ -180,7 +180,7 @@ module reoc_top (
     reoc_desc_dist u_desc_dist (
         .clk             (clk_core),
         .rst_n           (rst_n),
-        .rst_sync_n      (core_reset_sync_n),
+        .rst_stage_n     (core_reset_a),
         .desc_valid      (desc_valid),
         .desc_first      (desc_first),
         .desc_data       (desc_data),
