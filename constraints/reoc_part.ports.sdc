@@ -16,9 +16,11 @@
 #   scan_out             top scan ports             300          0
 #
 # A register-to-register top path needs about 70 ps of clock-to-output
-# and 30 ps of skew, plus about 45 ps per 100 um of repeated wire, so
-# each share holds at least twice the expected figure. The partition
-# keeps 600 ps or more for its own edge register, which needs under 100.
+# and 30 ps of skew, plus about 45 ps per 100 um of repeated wire. The
+# 300 ps shares hold at least twice that figure; the descriptor share
+# holds about 1.5 times it for the longest run of 450 um. The partition
+# keeps at least 465 ps of the 943 ps period for its own edge register,
+# which needs under 100.
 
 # ----------------------------------------------------------------------
 # Derates
@@ -40,10 +42,11 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fak
 set data_inputs [all_inputs -no_clocks]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $data_inputs
 
-# Timing views for the top are written with reoc_views set, since a
-# driver on the clock port would be counted into every arc of the view.
+# The clock port is driven by a tap buffer of the top's trunk. Timing
+# views for the top are written with reoc_views set, since a driver on
+# the clock port would be counted into every arc of the view.
 if {![info exists ::reoc_views]} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports clk_core]
+  set_driving_cell -lib_cell BUFx12_ASAP7_75t_L -pin Y [get_ports clk_core]
 }
 
 # one register input and up to 20 um of wire

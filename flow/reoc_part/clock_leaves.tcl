@@ -84,7 +84,7 @@ puts "clock: $removed balancing buffers removed"
 # Each macro gets a leaf buffer of its own beside its clock pin, driven
 # from the same net as the nearest register leaf, so it sees the
 # registers' latency without loading their leaf.
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 foreach {name root_name} $::reoc_sram_clocks {
   set inst [$block findInst $name]
   set pin [$inst findITerm clk]
@@ -121,6 +121,120 @@ foreach {name root_name} $::reoc_sram_clocks {
   puts [format "clock: %-40s from %s" $name [$parent getName]]
 }
 global_connect
+
+# ----------------------------------------------------------------------
+# Scan order by clock leaf
+# ----------------------------------------------------------------------
+
+# The chains were stitched by location before the tree existed, so
+# neighbours on a chain often hang on different leaves, and every such
+# shift path needs hold buffers. Each chain keeps its flops and is
+# reordered so that the flops of one leaf follow each other, in the
+# order in which the leaf is first met along the old chain.
+proc reoc_scan_next {net} {
+  set nets [list $net]
+  set buffers {}
+  while {[llength $nets] > 0} {
+    set current [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach pin [$current getITerms] {
+      if {![$pin isInputSignal]} {
+        continue
+      }
+      set inst [$pin getInst]
+      set master [[$inst getMaster] getName]
+      if {[$pin getMTerm] ne "NULL" && [[$pin getMTerm] getName] eq "SI"} {
+        return [list $inst $buffers]
+      }
+      if {[string match BUF* $master] || [string match HB* $master]} {
+        lappend buffers $inst
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return [list "" $buffers]
+}
+
+set reordered 0
+for {set chain 0} {$chain < 4} {incr chain} {
+  set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set walk {}
+  set net $source
+  while {1} {
+    lassign [reoc_scan_next $net] flop buffers
+    if {$flop eq ""} {
+      break
+    }
+    lappend walk $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+  set end_net $net
+
+  set groups {}
+  set members [dict create]
+  foreach flop $walk {
+    set leaf [[[$flop findITerm CLK] getNet] getName]
+    if {![dict exists $members $leaf]} {
+      lappend groups $leaf
+    }
+    dict lappend members $leaf $flop
+  }
+  set order {}
+  foreach leaf $groups {
+    set order [concat $order [dict get $members $leaf]]
+  }
+
+  # Shift buffers left on the old order are taken out with the links.
+  # The first link keeps its port buffer.
+  set first_net [[[lindex $walk 0] findITerm SI] getNet]
+  foreach flop $walk {
+    set pin [$flop findITerm SI]
+    set net [$pin getNet]
+    $pin disconnect
+    while {$net ne "NULL" && $net ne $first_net &&
+           [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      set driver [lindex [$net getITerms] 0]
+      set inst [$driver getInst]
+      if {![string match BUF* [[$inst getMaster] getName]] && ![string match HB* [[$inst getMaster] getName]]} {
+        break
+      }
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      set net $input
+    }
+  }
+
+  set net $first_net
+  foreach flop $order {
+    [$flop findITerm SI] connect $net
+    set net [[$flop findITerm QN] getNet]
+  }
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  set out_sink ""
+  foreach bterm [$end_net getBTerms] {
+    if {$bterm eq $out_port} {
+      set out_sink $bterm
+    }
+  }
+  foreach pin [$end_net getITerms] {
+    if {$out_sink ne "" || ![$pin isInputSignal]} {
+      continue
+    }
+    set inst [$pin getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] &&
+        [lsearch [[[$inst findITerm Y] getNet] getBTerms] $out_port] >= 0} {
+      set out_sink $pin
+    }
+  }
+  if {$out_sink eq ""} {
+    error "clock: chain $chain does not end at scan_out\[$chain\]"
+  }
+  $out_sink disconnect
+  $out_sink connect $net
+  puts "clock: chain $chain, [llength $walk] flops on [llength $groups] leaves"
+  incr reordered [llength $walk]
+}
 
 # ----------------------------------------------------------------------
 # Timing repair

@@ -90,16 +90,19 @@ export POST_CTS_TCL           = $(REOC_FLOW)/clock_leaves.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export REOC_FLOW_SDC          = $(REOC_ROOT)/constraints/reoc_part.flow.sdc
 
-# BUFx12 throughout, with leaf clusters of at most 20 sinks within
-# 40 um. With the stock BUFx24 tree the leaves of the ungated registers
-# came 115 ps later than those behind the clock gates.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-                  -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
-                  -sink_clustering_size 20 -sink_clustering_max_diameter 40
+# SLVT buffers, a BUFx24 root, leaf clusters of at most 40 registers
+# within 50 um and of 6 clock gates within 20 um. Only clk_core is
+# built: the cloned gates drive their registers directly (clock.tcl).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -clk_nets clk_core \
+                  -buf_list "BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL" \
+                  -root_buf BUFx24_ASAP7_75t_SL -distance_between_buffers 100 \
+                  -sink_clustering_size 40 -sink_clustering_max_diameter 50 \
+                  -macro_clustering_size 6 -macro_clustering_max_diameter 20
 
-# Hold is repaired at FF with 12 ps over the SDC's 8 ps, for TT, which
-# the flow does not load, and for flat timing at the top.
-export HOLD_SLACK_MARGIN      = 12
+# Hold is repaired at FF with 8 ps over the SDC's 8 ps, for TT, which
+# the flow does not load, and for flat timing at the top, where hold
+# inside a block reads a few ps worse than alone.
+export HOLD_SLACK_MARGIN      = 8
 export SETUP_SLACK_MARGIN     = 0
 
 # ----------------------------------------------------------------------
