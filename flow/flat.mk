@@ -23,9 +23,9 @@ FLAT_PART_COPIES  ?=
 # which also holds across the levels.
 FLAT_SKEW_MAX := 30
 
-# Dummy clock loads and unread ports are not counted. A routed design
-# leaves at most a few tie or feed-through nets without parasitics,
-# while a partition copy without its SPEF leaves thousands.
+# Drivers without loads are not counted. The limit allows for a few
+# nets that extraction may skip, while a partition copy without its
+# SPEF leaves about 32,000.
 FLAT_UNANNOTATED_MAX := 10
 
 .PHONY: flat-timing flat-timing-ss flat-timing-ff flat-timing-fault flat-estimate
@@ -77,7 +77,7 @@ flat-timing-fault:
 	  echo "flat_timing.tcl passed the setup fault"; exit 1; \
 	fi
 	if $(MAKE) --no-print-directory flat-timing-ss FLAT_REPORTS=$(FLAT_FAULT)/copies \
-	     FLAT_PART_COPIES='$(shell cat $(FLAT_ROOT)/tests/cases/flat_seven_copies.txt)' \
+	     FLAT_PART_COPIES='$(shell grep -v '^#' $(FLAT_ROOT)/tests/cases/flat_seven_copies.txt)' \
 	     > $(FLAT_FAULT)/copies.log 2>&1; then \
 	  echo "flat_timing.tcl passed a partition copy without SPEF"; exit 1; \
 	fi
