@@ -14,7 +14,8 @@ design work, by reviewers who had no part in it and were given only the
 requirements and the architecture. Every finding was shown with a failing
 case, and every fix is part of the REOC design specification and the
 REOC interface specification. DR-1 to DR-12 are the findings of the review,
-and DR-13 to DR-23 are its lesser points.
+and DR-13 to DR-23 are its lesser points. DR-24 to DR-28 were found by a
+second review of the plan, made in the same way after the first RTL.
 
 Bench runs are named by their ``+test`` plusarg on the top-level testbench,
 which has twelve runs. All twelve pass on the RTL. Implementation items are
@@ -73,8 +74,8 @@ The following table lists the findings.
      - high
      - ``desc_first`` marks every header. After a reset, words are discarded
        up to the next header, and the cut carrier refuses a commit until it
-       is rewritten. ``desc_ready`` is forced low by the asynchronously
-       asserted reset.
+       is rewritten. ``desc_ready`` is low in reset, from a register since
+       DR-25.
      - ``core_reset`` (reset inside a packet with traffic continuing, then a
        commit) and ``packets``
    * - DR-5
@@ -221,9 +222,10 @@ The following table lists the findings.
      - The distributor's skid buffer had to cover the words in flight behind
        a registered ``desc_ready``.
      - low
-     - None needed. ``desc_ready`` falls only in reset, and then at once with
-       the reset, so no word is in flight.
-     - ``core_reset``
+     - None needed. ``desc_ready`` falls only in reset, on the same edge as
+       the reset stage of the top's logic, and the two words in flight
+       behind it are discarded by that reset (DR-25).
+     - ``core_reset``, ``first_cycle``
    * - DR-22
      - Slacks on SRAM paths rest on a typical-only view.
      - low
@@ -237,3 +239,60 @@ The following table lists the findings.
      - low
      - The top IR run feeds the M9 mesh at the bump pads.
      - Top IR run, not yet run.
+   * - DR-24
+     - A strobe at the slot's opening on air gave the last symbol the next
+       slot's mask. The FFT of symbol 13 of slot k ends after slot k+1 opens,
+       so its requests followed the strobe of slot k+1 and were served from
+       slot k+1's buffer.
+     - high
+     - ``req_slot`` marks the boundary in request order. It is sampled after
+       the last request for the slot that closes and no later than the first
+       for the slot that opens. No RTL change.
+     - ``commit_swap`` (symbol 13 asked for up to the edge before the strobe
+       and from its edge on, slots k, k+1 and k+2 from three images that
+       differ in every word)
+   * - DR-25
+     - ``desc_ready`` fell asynchronously into L1 control, which samples it on
+       ``clk_core`` and is not reset with the core, because the reset
+       synchronizer's output gated it.
+     - medium
+     - ``desc_ready`` is a register output. It falls at the 2nd edge after
+       ``rst_core_n`` falls, with the top's reset stage, and the words taken
+       at the 1st and 2nd edges are discarded.
+     - ``core_reset`` and ``first_cycle`` (every change of ``desc_ready``
+       checked against the time of a ``clk_core`` edge, with
+       ``rst_core_n`` falling at several points of the cycle and in
+       mid-packet)
+   * - DR-26
+     - Nothing supplied the slots per frame, so the next slot's number could
+       not wrap at 10, 20, 40 or 80 slots.
+     - high
+     - The ``mu`` field of the carrier configuration word gives 10 x 2^mu
+       slots per frame. The frame number wraps at 1024, and periodicity uses
+       a = sfn x 10 x 2^mu + slot.
+     - ``periodicity`` (slot 0 compiled for every ``mu`` in two images, frame
+       1023 to 0 for every ``mu``, a pattern of period 1023 on slot 0 only)
+   * - DR-27
+     - A commit could activate an image whose earlier packets were
+       discarded. An image sent as two packets while another was pending
+       lost its first packet, and after the swap the second, from address 0,
+       and the commit were accepted. A core reset between two packets did
+       the same.
+     - high
+     - An image is one WRITE of all 112 words from address 0, the only
+       packet that clears *torn*. Every discarded packet of a carrier sets
+       it.
+     - ``packets`` (halves around a swap and in either order, a discarded
+       packet after a whole image, a partial WRITE after one compiled) and
+       ``core_reset`` (halves on both sides of a reset)
+   * - DR-28
+     - A commit accepted just before ``req_slot`` could miss the swap if the
+       descriptor path had more register stages than the strobe path, and
+       the next image was then refused.
+     - medium
+     - A COMMIT transferred at the top's pins before the strobe's edge
+       applies at that strobe. Both paths have two registers, and the bank
+       resolves the swap before it checks a header of the same cycle.
+     - ``commit_swap`` (COMMIT one, two and three edges before the strobe, at
+       it and after it, and the next image from the strobe's edge on every
+       carrier)

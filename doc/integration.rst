@@ -130,10 +130,10 @@ An APB access whose setup phase comes before the slave has left reset, two
 ``pclk`` edges after ``presetn`` rises, is held with ``pready`` low and
 completes one cycle later than usual.
 
-``desc_ready`` has a combinational path from ``rst_core_n``, so it falls
-asynchronously when the core reset is asserted. L1 control must treat that
-fall as the end of the transfer in progress and start again with a header
-after the reset.
+``desc_ready`` is a register output on ``clk_core``. It falls at the 2nd
+edge after ``rst_core_n`` falls, and the words transferred at the 1st and 2nd
+edges are discarded. L1 control must treat the core reset as the end of the
+packet in progress and start again with a header after it.
 
 After a core reset no carrier has an active image, and every request gets
 the not-ready response (all ones, count 0) until a compile has completed.
@@ -152,7 +152,8 @@ block output before it. Inputs are characterized with a
 ``BUFx2_ASAP7_75t_L`` driver and outputs with a 10 fF load, which the chip's
 drivers and loads must not exceed. At placement the port with the least
 slack is ``desc_ready``, 35 ps against its 520 ps output budget (R4, timed on
-the partitions' placed views).
+the partitions' placed views, while ``desc_ready`` still had a gate after its
+register).
 
 ``rst_core_n`` and ``presetn`` are asynchronous inputs. The block bounds their
 paths inside, and the chip must only deliver them free of glitches.
@@ -171,10 +172,14 @@ keep. The right column gives what the block does when a rule is broken.
 
    * - Rule
      - Outcome when broken
-   * - ``req_slot`` of every carrier strobes at the start of every slot,
-       downlink or not, with ``req_sfn`` and ``req_slot_num`` of the slot
-       that opens.
+   * - ``req_slot`` of every carrier strobes once in every slot, downlink or
+       not, with ``req_sfn`` and ``req_slot_num`` of the slot that opens.
      - Periodic patterns are compiled for the wrong slot, and requests get
+       not-ready responses.
+   * - The strobe of slot k+1 is sampled after the last request for slot k
+       and no later than the first request for slot k+1, so the demapper
+       sends it after the requests for symbol 13 of slot k.
+     - Requests on the wrong side of the strobe get the other slot's mask or
        not-ready responses.
    * - Strobes of one carrier are at least 1,024 ``clk_core`` cycles apart.
      - The running compile is abandoned, ``OVERRUN`` is set, and the
@@ -182,15 +187,16 @@ keep. The right column gives what the block does when a rule is broken.
    * - Requests ask only for the current slot, symbol 0 to 13 and word 0 to
        25, at most one per cycle and carrier.
      - Not-ready response and ``NOT_READY`` set.
-   * - Every image is written complete, all 112 words, before its COMMIT.
-     - The block checks only that a WRITE from address 0 has completed since
-       the last swap, reset or cut WRITE. Words that were not rewritten keep older
-       contents, which may be from an image two commits old or, after a
-       reset, undefined.
+   * - Every image is written as one WRITE of all 112 words from address 0
+       before its COMMIT. Later WRITEs may change part of it.
+     - The COMMIT is discarded and counted, and the carrier keeps its active
+       image. A packet that is discarded or cut after the image has the same
+       effect.
    * - No packet is sent for a carrier between its COMMIT and the next
        strobe.
      - The packet is discarded whole and counted in ``DESC_ERROR_COUNT``.
-   * - A change meant for slot k+1 is committed before the strobe of slot k.
+   * - The COMMIT of a change meant for slot k+1 is transferred at an edge
+       before the one at which the strobe of slot k is sampled at the pins.
      - It applies one slot later.
    * - After a core reset, all eight images are written and committed again.
      - The carrier gives not-ready responses.

@@ -48,7 +48,7 @@ Port               Dir   Width  Edge  Function
 ``pclk``           in    1      W     APB clock, 200 MHz, asynchronous to core
 ``presetn``        in    1      W     APB reset, asynchronous, active low
 ``req_valid``      in    8      W     request for one mask word
-``req_slot``       in    8      W     slot strobe, one cycle at every slot start
+``req_slot``       in    8      W     slot strobe, one cycle in every slot (3.1)
 ``req_sfn``        in    80     W     frame number (0 to 1023) of the slot that
                                       opens, valid with ``req_slot``
 ``req_slot_num``   in    56     W     slot number in the frame of the slot that
@@ -100,12 +100,23 @@ memory.
 3.1 Slot strobe
 ---------------
 
-``req_slot[c]`` is high for one cycle at the start of every slot of carrier
-``c``, downlink or not, whether or not the slot has requests. ``req_sfn`` and
-``req_slot_num`` give the number of the slot that opens. Strobes of one
-carrier must be at least 1,024 cycles apart. The slot that opens becomes the
-carrier's *current slot*, and the strobe starts the compile of the slot after
-it (section 5).
+``req_slot[c]`` is high for one cycle in every slot of carrier ``c``,
+downlink or not, whether or not the slot has requests. ``req_sfn`` and
+``req_slot_num`` give the number of the slot that opens. The slot that opens
+becomes the carrier's *current slot*, and the strobe starts the compile of
+the slot after it (section 5).
+
+The strobe marks the slot boundary in request order, not on air. The strobe
+that opens slot k+1 must be sampled after the last request for slot k and no
+later than the first request for slot k+1. The RE demapper demodulates the
+last symbol of slot k after slot k+1 has opened on air, so this strobe comes
+after its last request for slot k, and the demapper may place it anywhere
+in the gap before its first request for slot k+1.
+
+The compile of slot k+2 therefore starts at the strobe of slot k+1 and must
+end before the first request for slot k+2. Strobes of one carrier must be at
+least 1,024 cycles apart as sampled, which gives every compile that time
+however the demapper's delay varies.
 
 3.2 Requests
 ------------
@@ -113,8 +124,9 @@ it (section 5).
 A request is ``req_valid[c]`` high at a sampling edge, with ``req_symbol``,
 ``req_word`` and ``req_rm_sel`` valid in the same cycle. It asks for word
 ``req_word`` of symbol ``req_symbol`` of the current slot. A request sampled at
-the same edge as ``req_slot`` belongs to the slot that opens. Requests can be
-sent in every cycle.
+the same edge as ``req_slot`` belongs to the slot that opens, and one sampled
+at any earlier edge to the slot that closes, whatever its symbol. Requests
+can be sent in every cycle.
 
 3.3 Responses
 -------------
@@ -159,10 +171,11 @@ configuration image.
 -------------
 
 A word is transferred at an edge where ``desc_valid`` and ``desc_ready`` are
-both high. ``desc_ready`` is low while the core is in reset (section 7) and
-high otherwise, so the link never stalls in normal operation. A word marked by
-``desc_first`` is a packet header. The words that follow up to the next header
-are the packet's payload.
+both high. ``desc_ready`` is a register output and changes only just after a
+``clk_core`` edge. It is low during a core reset, as section 7.1 gives, and
+high otherwise, so the link never stalls in normal operation. A word marked
+by ``desc_first`` is a packet header. The words that follow up to the next
+header are the packet's payload.
 
 4.2 Header
 ----------
@@ -188,32 +201,50 @@ error.
 4.3 Packet checks
 -----------------
 
+An image is exactly one WRITE packet of all 112 words from address 0.
 Each carrier's image state holds three flags. *Pending* is set by an accepted
-COMMIT and cleared by the swap. *Torn* is set by core reset, by a swap and by
-a cut WRITE, and cleared when a WRITE packet that starts at address 0 is
-completed. *Active* is cleared by core reset and set by the first swap. A
-packet that breaks a rule in the following table is discarded whole: none of
-its words is written. The carrier named in the header gets its ``DESC_ERROR``
-status bit set and its ``DESC_ERROR_COUNT`` incremented.
+COMMIT and cleared by the swap. *Torn* is set by core reset, by a swap, by a
+cut WRITE and by every discarded packet of the carrier, and it is cleared
+only when a WRITE with address 0 and length 112 completes. A COMMIT is
+accepted only while *torn* is clear, that is, after a complete image and with
+every packet of the carrier since then stored. *Active* is cleared by core
+reset and set by the first swap.
 
-=====================================================  =====================
+WRITE packets for part of the shadow image after a complete image are
+accepted and stored and leave *torn* clear, so the COMMIT that follows
+activates the image with those words. The outcome of a packet is given by
+the first row of the following table that it matches. A discarded packet
+writes none of its words, and the carrier named in its header gets its
+``DESC_ERROR`` status bit set and its ``DESC_ERROR_COUNT`` incremented.
+
+=====================================================  ==========================
 Packet                                                 Outcome
-=====================================================  =====================
-opcode not 1 or 2                                      discarded, error
-WRITE with ``length`` 0                                discarded, error
-WRITE with ``address + length`` above 112              discarded, error
-any packet while *pending* is set                      discarded, error
+=====================================================  ==========================
+any packet while *pending* is set                      discarded, error, *torn*
+                                                       set
+opcode not 1 or 2                                      discarded, error, *torn*
+                                                       set
+WRITE with ``length`` 0                                discarded, error, *torn*
+                                                       set
+WRITE with ``address + length`` above 112              discarded, error, *torn*
+                                                       set
 COMMIT while *torn* is set                             discarded, error
-WRITE whose carrier sees its next header before the    words so far written,
-last payload word (a cut WRITE)                        *torn* set, error
-=====================================================  =====================
+COMMIT                                                 accepted, *pending* set
+WRITE with ``address`` 0 and ``length`` 112            accepted, *torn* cleared
+                                                       after the last word
+other WRITE                                            accepted, *torn* as before
+=====================================================  ==========================
 
-A cut WRITE is found when the next header for the same carrier arrives, and
-counts one error. The new header is then checked as usual, so one header can
-count two errors. The two ``stat_event`` pulses of such a header can be a
-cycle apart. A core reset cuts
-every open packet, and the words that follow it are discarded up to the next
-header.
+A WRITE whose carrier sees its next header before the last payload word is a
+cut WRITE. The words so far stay written, *torn* is set and one error is
+counted when that header arrives. The new header is then checked as usual, so
+one header can count two errors, and the two ``stat_event`` pulses of such a
+header can be a cycle apart. A core reset cuts every open packet, and the
+words that follow it are discarded up to the next header.
+
+A packet discarded while *pending* is set leaves the committed image as it
+is, and it swaps at the next strobe. ``TORN`` then reads 1 until the swap,
+which sets it in any case.
 
 4.4 Configuration image
 -----------------------
@@ -286,11 +317,13 @@ whose RE shift changes between symbols takes one pattern for each shift.
 
 At a strobe, a carrier whose *pending* flag is set swaps its banks: the
 shadow image becomes active, and the old active bank becomes the shadow, with
-*torn* set. A COMMIT transferred at the pins at any edge before the strobe's
-edge applies at that strobe. A COMMIT at the strobe's edge or later applies at
+*torn* set. A COMMIT transferred at the top's pins at any edge before the
+edge at which ``req_slot[c]`` is sampled there applies at that strobe, even
+at the edge just before it. A COMMIT at the strobe's edge or later applies at
 the next strobe. A header sampled at the strobe's edge is checked against the
-state after the swap. A swap changes only the descriptor banks: requests in
-flight read the mask buffers and are not affected by it.
+state after the swap, so the first packet of the next image can be sent at
+that edge. A swap changes only the descriptor banks: requests in flight read
+the mask buffers and are not affected by it.
 
 5.2 Compile
 -----------
@@ -423,8 +456,10 @@ every partition on the same edge. The table gives what is seen at the ports.
 =========================  ==================================================
 Port or state              While ``rst_core_n`` is low, and after it
 =========================  ==================================================
-``desc_ready``             low at once (combinationally), and high again from
-                           the 6th edge after ``rst_core_n`` rises
+``desc_ready``             low from the 2nd edge after ``rst_core_n`` falls
+                           and high again from the 6th edge after it rises.
+                           Words transferred at the 1st and 2nd edges are
+                           discarded.
 ``mask_valid``             low from the 3rd edge after ``rst_core_n`` falls;
                            responses at the 1st and 2nd edges are normal
 requests                   dropped from the 3rd edge after ``rst_core_n``
@@ -440,9 +475,10 @@ APB core registers         accesses complete with ``pslverr`` while the
 
 Edges are counted for ``rst_core_n`` changing between edges, away from an
 edge. A change close to an edge can shift every figure by one cycle.
-``rst_core_n`` must stay low for at least one ``clk_core`` period. A shorter
-pulse that no edge samples can leave ``desc_ready`` high for one cycle at
-the second edge after it.
+``rst_core_n`` must stay low for at least one ``clk_core`` period. The words
+transferred at the 1st and 2nd edges are discarded with the packet that the
+reset cuts, and after the reset every image is written again from a header
+(4.3).
 
 A core reset that is shorter than two ``pclk`` periods may not be seen by the
 ``pclk`` domain. An APB access to a core register that it meets completes

@@ -235,17 +235,46 @@ buffers. A compile writes the buffer that slot k-1 used, and its first write
 comes more than 30 cycles after the strobe, after the last request for slot
 k-1 has passed the SRAM read (edge 4 of section 2.5).
 
+``req_slot`` marks the slot boundary in request order. The RE demapper
+demodulates symbol 13 of slot k-1 only after slot k has opened on air, and
+those requests must read slot k-1's mask. The strobe of slot k is therefore
+sampled after the last request for slot k-1 and no later than the first for
+slot k, and a request at the strobe's own edge belongs to slot k. No logic
+depends on the air boundary. The strobe and the requests pass the same two
+input registers, so the readout sees them in the order of the top's pins,
+and the buffer of slot k-1 is still ready for the requests just before the
+strobe. The compile of slot k+1 starts later than the air boundary by the
+demapper's delay, and its budget is the strobe spacing of 1,024 cycles, which
+counts from strobe to strobe as sampled.
+
 Strobes of one carrier must be at least 1,024 cycles apart, which leaves
 257 cycles after the worst compile. Real numerologies space slots at least
 100 times further apart (125 us, about 132,000 cycles, at 120 kHz). A strobe
 that arrives during a compile abandons it, and the abandoned slot gets
 not-ready responses as given in the REOC interface specification, section 5.3.
 
-A commit received before the ``req_slot`` of slot k applies from slot k+1, to
-patterns and groups together. This holds because the banks swap at the strobe
-before its compile starts, and every buffer takes its own copy of the group
-bitmaps when its compile starts. The readout uses the copy of the buffer that
-it reads.
+A COMMIT transferred at the top's pins before the ``req_slot`` of slot k
+applies from slot k+1, to patterns and groups together. This holds because
+the banks swap at the strobe before its compile starts, and every buffer
+takes its own copy of the group bitmaps when its compile starts. The readout
+uses the copy of the buffer that it reads.
+
+The descriptor path and the strobe path have equal depth, so a COMMIT one
+edge before the strobe at the pins still reaches the descriptor banks one
+cycle before it. The following table gives both paths.
+
+=====================  ===========================  ===========================
+Edge from the pins     Descriptor word              Strobe
+=====================  ===========================  ===========================
+1                      distributor input register   top request register
+                       (``reoc_desc_dist``)         (``reoc_req_stage``)
+2                      partition input register     partition input register
+3                      header checked, flags        swap, then the header of
+                       written                      the same cycle is checked
+=====================  ===========================  ===========================
+
+The bank resolves a swap before it checks a header of the same cycle, so the
+first header of the next image can be sent at the strobe's own edge.
 
 2.5 Request pipeline
 --------------------
@@ -589,9 +618,9 @@ Interface              Dir   Top port budget   Left in top     Partition budget
 
 The descriptor inputs get the largest partition budget, because the
 distributor in the west column reaches the partitions over up to 450 um of
-wire. The top's ``desc_ready`` also has a combinational path from
-``rst_core_n`` (section 6), which is asynchronous and is bounded like the
-crossings of section 7.
+wire. The top's ``desc_ready`` is driven by a register of the distributor,
+so its 395 ps inside the top hold only the clock-to-output delay and the
+wire to the pin.
 
 5.4 Timing at placement
 -----------------------
@@ -613,8 +642,10 @@ Worst setup path           sequencer bit-serial remainder       ``desc_ready`` a
 
 The partition's hold misses come from the SRAMs' 50 ps hold time on address
 and enable pins with ideal clocks, and are left to hold repair after the
-clock tree. No level has been timed with a clock tree, extracted parasitics
-or the sign-off corners yet.
+clock tree. R4 was placed while ``desc_ready`` still had a gate after its
+register, and its path has not been timed since it became a register output.
+No level has been timed with a clock tree, extracted parasitics or the
+sign-off corners yet.
 
 6. Resets
 =========
@@ -628,10 +659,15 @@ register in the top that resets all of the top's own core logic. The whole
 has a synchronous reset, which the scan flops of ASAP7 need. Data registers
 that need no reset have none.
 
-``desc_ready`` is also forced low by the asynchronously asserted reset, so no
-descriptor word is taken on the edge at which the reset acts. Because
-``desc_ready`` falls only in reset, and then at once, no word is ever in
-flight behind it and the distributor needs no skid buffer.
+``desc_ready`` is the output of a register in the distributor, so it changes
+only just after a ``clk_core`` edge and never falls asynchronously into L1
+control. The register takes stage A, whose assertion is one edge ahead of
+stage B, and so falls on the same edge as stage B, the 2nd edge after
+``rst_core_n`` falls. The words transferred at the 1st and
+2nd edges are still in the distributor's or the partition's input register
+when the reset acts at the 3rd edge, and are discarded with the packet that
+they belong to. ``desc_ready`` falls only in reset, so the distributor needs
+no skid buffer.
 
 ``presetn`` is synchronized in the ``pclk`` domain and resets only that
 domain. ``rst_core_n`` is also synchronized to ``pclk`` to give the ``CORE``

@@ -115,12 +115,18 @@ def build(rng):
     mus = [0, 1, 2, 3] * 2
     rng.shuffle(mus)
 
+    # Each image is followed by a WRITE that replaces one pattern with one
+    # of another image, so the compile also shows words written after it.
     link = []
     for c in range(model.CARRIERS):
         absolute = sfn * model.slots_per_frame(mus[c]) + slot + 1
         image = random_image(rng, n_prbs[c], mus[c], absolute)
+        other = random_image(rng, n_prbs[c], mus[c], absolute)
+        first = 16 + 8 * rng.randrange(model.PATTERNS)
         link.append((1, model.write_header(c, 0, model.IMAGE_WORDS, rng.getrandbits(41))))
         link += [(0, word) for word in image]
+        link.append((1, model.write_header(c, first, 8, rng.getrandbits(41))))
+        link += [(0, word) for word in other[first:first + 8]]
         link.append((1, model.commit_header(c, rng.getrandbits(41))))
     return sfn, slot, link
 

@@ -187,6 +187,22 @@ class Periodicity(unittest.TestCase):
         self.assertEqual(model.next_slot(5, 78, 3), (5, 79))
         self.assertEqual(model.next_slot(1023, 39, 2), (0, 0))
 
+    def test_frame_wrap_every_mu(self):
+        # Period 1000 is longer than a frame at every mu, so only the
+        # wrap to (0, 0), a = 0, matches offset 0 near the end of frame 1023.
+        pattern = pattern_header(prb_granular=1, period=1000, offset=0)
+        for mu in range(4):
+            last = model.slots_per_frame(mu) - 1
+            image = image_words(mu=mu, patterns=[(pattern, [0])])
+            reoc = opened(image, 1023, last - 1)
+            self.assertEqual(reoc.carriers[0].current_slot, (1023, last))
+            self.assertEqual(reoc.request(0, 0, 0, 0), (0, 128))
+            reoc.strobe(0, 1023, last)
+            reoc.strobe(0, 0, 0)
+            self.assertEqual(reoc.request(0, 0, 0, 0), (ones(0, 11), 116))
+            reoc.strobe(0, 0, 1)
+            self.assertEqual(reoc.request(0, 0, 0, 0), (0, 128))
+
 
 # ----------------------------------------------------------------------
 # Rate-match override
@@ -339,13 +355,15 @@ class Packets(unittest.TestCase):
         self.assertEqual(self.carrier.desc_error_count, 1)
         self.assertFalse(self.carrier.pending)
 
-        # A complete WRITE at address 0 clears torn, one elsewhere does not.
+        # Only a WRITE of all 112 words from address 0 clears torn.
         self.send(write_header(2, 1, 111), range(111))
         self.send(commit_header(2))
-        self.assertEqual(self.carrier.desc_error_count, 2)
+        self.send(write_header(2, 0, 111), range(111))
+        self.send(commit_header(2))
+        self.assertEqual(self.carrier.desc_error_count, 3)
         self.send(write_header(2, 0, 112), range(112))
         self.send(commit_header(2))
-        self.assertEqual(self.carrier.desc_error_count, 2)
+        self.assertEqual(self.carrier.desc_error_count, 3)
         self.assertTrue(self.carrier.pending)
 
     def test_any_packet_while_pending(self):
@@ -411,6 +429,96 @@ class Packets(unittest.TestCase):
 
 
 # ----------------------------------------------------------------------
+# Images written in parts
+# ----------------------------------------------------------------------
+
+class ImageParts(unittest.TestCase):
+    first = image_words(patterns=[(pattern_header(prb_granular=1), [0])])
+    second = image_words(patterns=[(pattern_header(prb_granular=1), [1])])
+
+    def send(self, reoc, header, payload=()):
+        reoc.desc(1, header)
+        for word in payload:
+            reoc.desc(0, word)
+
+    def halves(self, reoc, image, order):
+        for address in order:
+            self.send(reoc, write_header(0, address, 56), image[address:address + 56])
+
+    def test_two_halves_in_either_order(self):
+        for order in ((0, 56), (56, 0)):
+            reoc = opened(self.first)
+            carrier = reoc.carriers[0]
+            self.halves(reoc, self.second, order)
+            self.assertTrue(carrier.torn)
+            self.send(reoc, commit_header(0))
+            self.assertEqual(carrier.desc_error_count, 1)
+            self.assertFalse(carrier.pending)
+
+    def test_second_half_after_swap(self):
+        # The upper half is refused while the first image is pending, so the
+        # lower half from address 0 after the swap does not complete an image.
+        reoc = model.Reoc()
+        load(reoc, self.first)
+        carrier = reoc.carriers[0]
+        self.send(reoc, write_header(0, 56, 56), self.second[56:])
+        reoc.strobe(0, 0, 0)
+        self.send(reoc, write_header(0, 0, 56), self.second[:56])
+        self.send(reoc, commit_header(0))
+        self.assertEqual(carrier.desc_error_count, 2)
+        self.assertFalse(carrier.pending)
+        reoc.strobe(0, 0, 1)
+        self.assertEqual(reoc.request(0, 0, 0, 0), (ones(0, 11), 116))
+
+    def test_reset_between_halves(self):
+        reoc = model.Reoc()
+        self.send(reoc, write_header(0, 56, 56), self.first[56:])
+        reoc.reset()
+        self.send(reoc, write_header(0, 0, 56), self.first[:56])
+        self.send(reoc, commit_header(0))
+        self.assertEqual(reoc.carriers[0].desc_error_count, 1)
+        self.assertFalse(reoc.carriers[0].pending)
+
+    def test_refused_packet_tears(self):
+        refused = (write_header(0, 100, 13), write_header(0, 5, 0), 3 << 60)
+        for header in refused:
+            reoc = model.Reoc()
+            load(reoc, self.first)
+            reoc.strobe(0, 0, 0)
+            carrier = reoc.carriers[0]
+            self.send(reoc, write_header(0, 0, 112), self.second)
+            self.assertFalse(carrier.torn)
+            self.send(reoc, header, [7])
+            self.assertTrue(carrier.torn)
+            self.send(reoc, commit_header(0))
+            self.assertEqual(carrier.desc_error_count, 2)
+            self.assertFalse(carrier.pending)
+
+    def test_refused_while_pending_shows_torn(self):
+        reoc = model.Reoc()
+        load(reoc, self.first)
+        carrier = reoc.carriers[0]
+        self.send(reoc, write_header(0, 0, 112), self.second)
+        self.assertEqual(carrier.status() >> 9 & 3, 0b11)
+        reoc.strobe(0, 0, 0)
+        self.assertEqual(carrier.status() >> 9 & 3, 0b10)
+
+    def test_partial_write_after_whole_image(self):
+        # A later partial WRITE is stored and compiled, and torn stays clear.
+        reoc = opened(self.first)
+        carrier = reoc.carriers[0]
+        self.send(reoc, write_header(0, 0, 112), self.second)
+        self.send(reoc, write_header(0, 17, 1), [1 << 5])
+        self.assertFalse(carrier.torn)
+        self.send(reoc, commit_header(0))
+        self.assertTrue(carrier.pending)
+        reoc.strobe(0, 0, 2)
+        reoc.strobe(0, 0, 3)
+        self.assertEqual(carrier.desc_error_count, 0)
+        self.assertEqual(reoc.request(0, 0, 0, 0), (ones(60, 71), 116))
+
+
+# ----------------------------------------------------------------------
 # Commit and swap
 # ----------------------------------------------------------------------
 
@@ -449,6 +557,19 @@ class CommitSwap(unittest.TestCase):
         reoc.strobe(0, 0, 5)
         self.assertEqual(reoc.request(0, 0, 0, 0), (ones(48, 59), 116))
         self.assertEqual(reoc.request(0, 0, 0, 2), (ones(48, 59), 116))
+
+    def test_requests_before_strobe_keep_their_slot(self):
+        # The strobe of slot 2 swaps in the second image and compiles slot 3
+        # from it, while slot 2 is still served from the first.
+        first = image_words(patterns=[(pattern_header(re_start=1, symbols=1 << 13), list(range(275)))])
+        second = image_words(patterns=[(pattern_header(re_start=2, symbols=1 << 13), list(range(275)))])
+        reoc = opened(first, 0, 0)
+        load(reoc, second)
+        self.assertEqual(reoc.request(0, 13, 0, 0)[0] & 0xFFF, 0x001)
+        reoc.strobe(0, 0, 2)
+        self.assertEqual(reoc.request(0, 13, 0, 0)[0] & 0xFFF, 0x001)
+        reoc.strobe(0, 0, 3)
+        self.assertEqual(reoc.request(0, 13, 0, 0)[0] & 0xFFF, 0x002)
 
     def test_swap_leaves_old_image_torn(self):
         reoc = opened(image_words(), 0, 0)
@@ -489,14 +610,23 @@ class CommitSwap(unittest.TestCase):
         self.assertEqual(reoc.request(0, 0, 25, 0), (ALL_ONES, 0))
 
     def test_unwritten_word_cannot_compile(self):
-        # After reset a short WRITE at address 0 clears torn, but the rest
-        # of the image was never written.
+        # After reset a short WRITE at address 0 leaves the rest of the
+        # image unwritten, so its COMMIT is refused and nothing compiles.
         reoc = model.Reoc()
         reoc.desc(1, write_header(0, 0, 1))
         reoc.desc(0, 275)
         reoc.desc(1, commit_header(0))
+        carrier = reoc.carriers[0]
+        self.assertEqual(carrier.desc_error_count, 1)
+        self.assertFalse(carrier.pending)
+        reoc.strobe(0, 0, 0)
+        self.assertFalse(carrier.active)
+
+        # The model itself refuses to read a word that was never written.
+        image = image_words()
+        image[3] = None
         with self.assertRaises(ValueError):
-            reoc.strobe(0, 0, 0)
+            model.compile_slot(image, 0, 0)
 
 
 # ----------------------------------------------------------------------
@@ -523,7 +653,7 @@ class ReplayFiles(unittest.TestCase):
         lines = {name: text.decode().splitlines() for name, text in runs[0].items()}
         for name in self.names:
             self.assertTrue(lines[name][0].startswith("// generated by model/gen_cases.py"))
-        self.assertEqual(len(lines["model_desc.hex"]), 1 + 8 * 114 + 1)
+        self.assertEqual(len(lines["model_desc.hex"]), 1 + 8 * (114 + 9) + 1)
         self.assertEqual(lines["model_desc.hex"][-1], "f" * 17)
         self.assertEqual(len(lines["model_params.hex"]), 3)
         self.assertEqual(len(lines["model_expect.hex"]), 1 + 8 * 364)

@@ -244,6 +244,12 @@ package reoc_model_pkg;
     int          compile_total;
     int          overrun_total;
 
+    // Compiles of slot 0 for each mu with a pattern on whose period is
+    // longer than a frame, and those of them that also wrap the frame
+    // number from 1023
+    int          slot_wraps  [4];
+    int          frame_wraps [4];
+
     string       sequence_error;
 
     function new();
@@ -255,6 +261,10 @@ package reoc_model_pkg;
       swap_total      = 0;
       compile_total   = 0;
       overrun_total   = 0;
+      for (int mu = 0; mu < 4; mu++) begin
+        slot_wraps[mu]  = 0;
+        frame_wraps[mu] = 0;
+      end
       reset(0);
     endfunction
 
@@ -352,6 +362,7 @@ package reoc_model_pkg;
       int     b;
       int     mu;
       int     passes;
+      bit     long_period;
       row_t   edge_mask;
       row_t   pattern_rows [PATTERNS];
       bit     on [PATTERNS];
@@ -383,12 +394,20 @@ package reoc_model_pkg;
       end
       a = sfn * slots_per_frame(mu) + slot;
 
-      passes = 1;
+      passes      = 1;
+      long_period = 1'b0;
       for (int p = 0; p < PATTERNS; p++) begin
         on[p] = pattern_in_slot(image[16 + 8 * p], a) && (image[16 + 8 * p][29:16] != 0);
         if (on[p] && p >= 6)
           passes = 2;
+        if (on[p] && int'(image[16 + 8 * p][39:30]) > slots_per_frame(mu))
+          long_period = 1'b1;
         pattern_rows[p] = on[p] ? expand_bitmap(image, 16 + 8 * p + 1, re_mask(image[16 + 8 * p])) : '0;
+      end
+      if (slot == 0 && long_period) begin
+        slot_wraps[mu]++;
+        if (sfn == 0)
+          frame_wraps[mu]++;
       end
 
       b    = next_buffer[c];
@@ -451,7 +470,9 @@ package reoc_model_pkg;
     // Descriptor link
     // ------------------------------------------------------------------
 
+    // Every refused or cut packet tears the shadow image.
     function void desc_error(int c, longint edge_index);
+      torn[c]              = 1'b1;
       sticky_desc_error[c] = 1'b1;
       if (desc_error_count[c] < 65535)
         desc_error_count[c]++;
@@ -475,7 +496,6 @@ package reoc_model_pkg;
         // a header for a carrier with an open WRITE cuts it
         if (write_open[c]) begin
           write_open[c] = 1'b0;
-          torn[c]       = 1'b1;
           desc_error(c, edge_index);
         end
 
@@ -509,7 +529,8 @@ package reoc_model_pkg;
         write_left[c]--;
         if (write_left[c] == 0) begin
           write_open[c] = 1'b0;
-          if (write_start[c] == 0)
+          // only one WRITE of the whole image completes an image
+          if (write_start[c] == 0 && write_address[c] == IMAGE_WORDS)
             torn[c] = 1'b0;
           event_last[c] = edge_index;
         end

@@ -149,6 +149,7 @@ module reoc_tb;
   typedef struct {
     longint negedge_index;
     bit     level;
+    real    fraction;
   } reset_t;
 
   reoc_model    model;
@@ -162,11 +163,13 @@ module reoc_tb;
   desc_t        desc_queue    [$];
   reset_t       reset_queue   [$];
 
-  // core reset timing, in clk_core edges
+  // core reset timing, in clk_core edges. core_level is the level that
+  // the bench has applied, which the pin takes at its fraction of the cycle.
+  bit           core_level    = 1'b1;
   longint       reset_fall    = -1000;
   longint       reset_rise    = -1000;
   longint       masks_from    = -1;
-  bit           ready_checked = 1'b0;
+  longint       ready_from    = -1;
 
   // After scan_en the outputs are judged again once a core reset acts
   logic         scan_en_drive = 1'b0;
@@ -246,8 +249,50 @@ module reoc_tb;
     -> cycle_done;
   end
 
+  // The pin takes a scheduled change at its fraction of the cycle after
+  // the rising edge, so it can fall anywhere between two edges. cycle
+  // still holds the old count here, so the cycle that opens is cycle + 1.
+  always @(posedge clk_core) begin : reset_pin
+    if (reset_queue.size() > 0 && reset_queue[0].negedge_index == cycle + 1) begin
+      bit  level;
+      real delay;
+      level = reset_queue[0].level;
+      delay = reset_queue[0].fraction * core_period;
+      #(delay);
+      rst_core_n = level;
+    end
+  end
+
+  // desc_ready is a register output. In RTL and in the gate models, which
+  // have no delay, it changes only at the time of a clk_core rising edge,
+  // from whatever value it starts with, so this holds from the start.
+  localparam real READY_CLOCK_TO_OUTPUT = 0.0;
+
+  realtime core_edge_time = 0.0;
+
+  always @(posedge clk_core)
+    core_edge_time = $realtime;
+
+  always @(desc_ready)
+    if ($realtime > 0.0 && $realtime - core_edge_time > READY_CLOCK_TO_OUTPUT)
+      fail($sformatf("desc_ready changed to %b at %0.3f ns, %0.3f ns after a clk_core edge",
+                     desc_ready, $realtime, $realtime - core_edge_time));
+
   function automatic bit core_accepts(longint edge_index);
-    return rst_core_n && edge_index >= reset_rise + 5;
+    return core_level && edge_index >= reset_rise + 5;
+  endfunction
+
+  // desc_ready falls at the 2nd edge after rst_core_n falls and rises at
+  // the 6th edge after it rises. n counts falling edges as in drive_cycle.
+  function automatic bit ready_expected_at(longint n);
+    if (n < reset_fall + 2)
+      return 1'b1;
+    return core_level && n >= reset_rise + 6;
+  endfunction
+
+  // Words taken at the 1st and 2nd edges after the fall are cut by the reset
+  function automatic bit cut_by_reset(longint edge_index);
+    return edge_index > reset_fall && edge_index <= reset_fall + 2;
   endfunction
 
   function automatic void cancel_responses(longint first_cycle);
@@ -333,24 +378,25 @@ module reoc_tb;
 
     check_outputs(n);
 
-    // core reset
+    // core reset, whose pin changes in the same cycle (reset_pin)
     while (reset_queue.size() > 0 && reset_queue[0].negedge_index <= n) begin
       if (reset_queue[0].negedge_index < n)
         fail("bench: core reset change scheduled too late");
-      if (!reset_queue[0].level && rst_core_n) begin
-        rst_core_n = 1'b0;
+      if (!reset_queue[0].level && core_level) begin
+        core_level = 1'b0;
         reset_fall = n;
         if (masks_from < 0)
           masks_from = n + 3;
-        ready_checked = 1'b1;
+        if (ready_from < 0)
+          ready_from = n + 2;
         if (scan_shifted)
           judged_from = n + 3;
         scan_shifted = 1'b0;
         model.reset(n);
         cancel_responses(n + 3);
       end
-      else if (reset_queue[0].level && !rst_core_n) begin
-        rst_core_n = 1'b1;
+      else if (reset_queue[0].level && !core_level) begin
+        core_level = 1'b1;
         reset_rise = n;
       end
       void'(reset_queue.pop_front());
@@ -422,10 +468,10 @@ module reoc_tb;
       desc_data  = random64();
     end
 
-    // desc_ready follows the reset combinationally
+    // desc_ready
     #0.05;
-    ready_expected = rst_core_n && (n >= reset_rise + 6);
-    if (ready_checked && !scan_shifted && n >= judged_from && desc_ready !== ready_expected)
+    ready_expected = ready_expected_at(n);
+    if (ready_from >= 0 && n >= ready_from && !scan_shifted && n >= judged_from && desc_ready !== ready_expected)
       fail($sformatf("desc_ready %b, expected %b", desc_ready, ready_expected));
     transfer = desc_valid && desc_ready === 1'b1;
     if (transfer) begin
@@ -440,7 +486,7 @@ module reoc_tb;
       for (int c = 0; c < CARRIERS; c++)
         if (strobe_now[c])
           model.strobe(c, e, strobe_sfn[c], strobe_num[c]);
-    if (transfer)
+    if (transfer && !cut_by_reset(e))
       model.desc_word(e, word.first, word.data);
     for (int c = 0; c < CARRIERS; c++) begin
       if (!request_now[c])
@@ -545,10 +591,13 @@ module reoc_tb;
       wait_cycles(LATENCY + 4);
     endtask
 
-    function automatic void schedule_reset(longint negedge_index, bit level);
+    // The change comes in the cycle before edge negedge_index + 1, at the
+    // given fraction of it after the rising edge.
+    function automatic void schedule_reset(longint negedge_index, bit level, real fraction = 0.5);
       reset_t r;
       r.negedge_index = negedge_index;
       r.level         = level;
+      r.fraction      = fraction;
       reset_queue.push_back(r);
     endfunction
 
@@ -1244,7 +1293,12 @@ module reoc_tb;
       strobe_all(e);
       request_all(e);
 
-      // a WRITE for carrier 3 is cut by the reset
+      // carrier 5 sends the upper half of an image before the reset
+      random_image(5, 270, 1, 8);
+      write_words(5, 56, 56);
+
+      // A WRITE for carrier 3 is cut by the reset, which falls just after
+      // an edge, with the link sending a word in every cycle.
       wait_edge(e + 100);
       send_word(1'b1, header(OPCODE_WRITE, 3, 16, 40));
       for (int i = 0; i < 40; i++)
@@ -1253,7 +1307,7 @@ module reoc_tb;
         send_word(1'b0, random64());
       commit(3);
       fall = cycle + 22;
-      schedule_reset(fall, 1'b0);
+      schedule_reset(fall, 1'b0, 0.12);
       wait_edge(fall + 2);
       info($sformatf("core reset with %0d descriptor words and %0d requests of carrier 0 waiting",
                      desc_queue.size(), request_queue[0].size()));
@@ -1282,7 +1336,7 @@ module reoc_tb;
         request_one(c, rise + 5, 2, 2, 2);
         request_one(c, rise + 6, 13, 25, 3);
       end
-      schedule_reset(rise, 1'b1);
+      schedule_reset(rise, 1'b1, 0.83);
       info($sformatf("core reset low for %0d cycles", rise - fall));
 
       // an access in the first pclk cycle after the release
@@ -1305,8 +1359,11 @@ module reoc_tb;
       check_compile(7);
       expect_pclk('h004, 32'h1234abcd);
 
-      // every image is gone and every shadow refuses a commit
+      // Every image is gone and every shadow refuses a commit. Carrier 5
+      // now sends the lower half, which does not complete an image.
       commit(0);
+      write_words(5, 0, 56);
+      commit(5);
       wait_desc_idle();
       e = soon() + 4;
       strobe_all(e);
@@ -1315,6 +1372,8 @@ module reoc_tb;
       check_status(0);
       check_counters(0);
       check_status(3);
+      check_status(5);
+      check_counters(5);
 
       // rewritten images work again
       for (int c = 0; c < CARRIERS; c++)
@@ -1377,8 +1436,8 @@ module reoc_tb;
           @(negedge pclk);
           @(negedge pclk);
           fall = cycle + 1;
-          schedule_reset(fall, 1'b0);
-          schedule_reset(fall + 2, 1'b1);
+          schedule_reset(fall, 1'b0, 0.91);
+          schedule_reset(fall + 2, 1'b1, 0.27);
           for (int c = 0; c < CARRIERS; c++)
             if (c != 4) begin
               request_one(c, fall + 2 + 4, 5, 5, 0);
@@ -1507,8 +1566,8 @@ module reoc_tb;
       for (int i = 0; i < 5; i++)
         send_word(1'b0, random64());
 
-      // COMMIT while torn after reset, and after a complete WRITE that
-      // does not start at word 0
+      // COMMIT while torn after reset, and after a WRITE that does not
+      // start at word 0
       for (int c = 0; c < CARRIERS; c++)
         commit(c);
       for (int c = 0; c < CARRIERS; c++) begin
@@ -1536,11 +1595,14 @@ module reoc_tb;
         for (int i = 0; i < 3; i++)
           send_word(1'b0, ones);
 
-        // address + length above 112, with sums that differ from 112 or
-        // less in one bit, and past 8 bits
+        // Address + length above 112, with sums that differ from 112 or
+        // less in one bit, and past 8 bits. The short ones bring all their
+        // words, so that a WRITE taken by mistake completes instead of
+        // being cut, which would count an error as well.
         foreach (sums[i]) begin
           send_word(1'b1, header(OPCODE_WRITE, c, sums[i][0], sums[i][1]));
-          send_word(1'b0, ones);
+          for (int k = 0; k < ((sums[i][1] > 16) ? 1 : sums[i][1]); k++)
+            send_word(1'b0, ones);
         end
 
         // the last words of the image, exactly up to 112
@@ -1573,10 +1635,10 @@ module reoc_tb;
         wait_desc_idle();
         check_counters(c);
 
-        // the cut counts at the carrier's next header, a COMMIT, which then
-        // meets the torn shadow
+        // The cut counts at the carrier's next header, a COMMIT, which then
+        // meets the torn shadow. The refused packets above tore it as well.
         commit(c);
-        write_words(c, 0, 16);
+        write_image(c);
         commit(c);
 
         // packets while pending are discarded and counted, and words after
@@ -1608,6 +1670,85 @@ module reoc_tb;
       end
       info($sformatf("%0d packets counted as errors, every row of the packet checks on every carrier", model.error_total));
       info($sformatf("%0d responses checked on the images written around them", responses_checked));
+
+      images_in_parts(e);
+    endtask
+
+    // An image is one WRITE of all 112 words from address 0. Carriers 0
+    // and 1 send an image in two halves while another is pending, so the
+    // first half is refused and the second follows the swap. Carriers 2
+    // and 3 send the halves in either order, carriers 4 and 5 send a whole
+    // image and then a refused packet, and carriers 6 and 7 a whole image
+    // and then an accepted partial WRITE, which must be compiled.
+    task automatic images_in_parts(longint e);
+      int first_half [CARRIERS] = '{56, 0, 0, 56, 0, 0, 0, 0};
+
+      for (int c = 0; c < 2; c++) begin
+        random_image(c, 275 - c, c % 4, 8);
+        write_image(c);
+        commit(c);
+      end
+      for (int c = 0; c < CARRIERS; c++) begin
+        random_image(c, 260 + c, c % 4, 10);
+        two_passes(c);
+        case (c)
+          0, 1: write_words(c, first_half[c], 56);
+          2, 3: begin
+            write_words(c, first_half[c], 56);
+            write_words(c, 56 - first_half[c], 56);
+          end
+          4: begin
+            write_image(c);
+            send_word(1'b1, header(OPCODE_WRITE, c, 100, 13));
+            send_word(1'b0, random64());
+          end
+          5: begin
+            write_image(c);
+            send_word(1'b1, header(9, c, 16, 8));
+            send_word(1'b0, random64());
+          end
+          default: begin
+            // pattern 2 is enabled by the partial WRITE alone
+            images[c][32][0] = 1'b0;
+            write_image(c);
+            put_pattern(c, 2, c);
+            write_words(c, 32, 6);
+          end
+        endcase
+        if (c >= 2)
+          commit(c);
+      end
+      wait_desc_idle();
+      for (int c = 0; c < CARRIERS; c++) begin
+        check_status(c);
+        check_counters(c);
+      end
+
+      // the swap, then the other half and a COMMIT on carriers 0 and 1
+      e = next_edge(e, 1030);
+      strobe_all(e);
+      wait_edge(e + 10);
+      for (int c = 0; c < 2; c++) begin
+        write_words(c, 56 - first_half[c], 56);
+        commit(c);
+      end
+      wait_desc_idle();
+      for (int c = 0; c < 2; c++) begin
+        check_status(c);
+        check_counters(c);
+      end
+
+      // slots compiled before and after the refused commits
+      for (int slot = 0; slot < 2; slot++) begin
+        e = next_edge(e, 1030);
+        strobe_all(e);
+        request_all(e);
+      end
+      wait_requests_done();
+      for (int c = 0; c < CARRIERS; c++)
+        check_status(c);
+      info("images in two halves refused in either order, also around a swap, and after a refused packet");
+      info("a partial WRITE after a whole image is accepted, committed and compiled on carriers 6 and 7");
     endtask
 
     // ====================================================================
@@ -1751,6 +1892,131 @@ module reoc_tb;
         check_counters(c);
       end
       info($sformatf("%0d swaps, %0d responses checked", model.swap_total, responses_checked));
+
+      slot_boundary(e);
+    endtask
+
+    // Image index of a run of three: pattern 0 on symbol 13 at RE
+    // 4 * index + c of every PRB, pattern 6 on the other symbols, and groups
+    // on PRBs of their own, so that every word of symbol 13 and every group
+    // differ between any two of them.
+    function automatic void boundary_image(int c, int index);
+      new_image(c, 275 - c, c % 4);
+      for (int m = 1; m <= 10; m++)
+        images[c][m] = '0;
+      set_prbs(images[c], 1, 5 + 20 * index, 14 + 20 * index);
+      set_prbs(images[c], 6, 100 + 30 * index + c, 109 + 30 * index + c);
+      for (int p = 0; p < PATTERNS; p++) begin
+        for (int m = 0; m < 6; m++)
+          images[c][16 + 8 * p + m] = random64();
+        images[c][16 + 8 * p][0] = 1'b0;
+      end
+      images[c][16] = pattern_header(1, 0, 0, 12'h001 << ((4 * index + c) % 12), 14'h2000, 0, 0);
+      for (int m = 1; m <= 5; m++)
+        images[c][16 + m] = '0;
+      set_prbs(images[c], 17, 0, 274);
+      images[c][64] = pattern_header(1, 1, 0, 12'h000, 14'h1fff, 0, 0);
+      for (int m = 1; m <= 5; m++)
+        images[c][64 + m] = '0;
+      set_prbs(images[c], 65, 10 * index, 10 * index + 30);
+    endfunction
+
+    // Symbol 13 of the current slot and of the next compiled one differ in
+    // every word, so a request served from the wrong buffer shows.
+    function automatic bit boundary_differs(int c);
+      int b;
+      b = model.serving_buffer(c);
+      if (b < 0)
+        return 1'b0;
+      for (int w = 0; w < WORDS; w++)
+        if (model.buffer_rows[c][b][13][128 * w +: 128] === model.buffer_rows[c][1 - b][13][128 * w +: 128])
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    // Slot k is compiled from image 0, slot k + 1 from image 1 and slot
+    // k + 2 from image 2. Image 1 is committed one edge (even carriers) or
+    // two (odd carriers) before the strobe that opens slot k, and image 2
+    // follows with its header at that strobe's edge. Symbol 13 of slot k is
+    // asked for up to the edge before the strobe of slot k + 1, which starts
+    // the compile of slot k + 2 into slot k's buffer, and from that edge on
+    // the requests are for slot k + 1. Strobes are SPREAD cycles apart from
+    // carrier to carrier, so every carrier's packets fit between them.
+    task automatic slot_boundary(longint e);
+      localparam int SPREAD = 130;
+      longint strobe_edge;
+      int     errors [CARRIERS];
+
+      for (int c = 0; c < CARRIERS; c++) begin
+        errors[c] = model.desc_error_count[c];
+        boundary_image(c, 0);
+        write_image(c);
+        commit(c);
+        set_numbering(c, 300 + 50 * c, 2);
+      end
+      wait_desc_idle();
+
+      // slot k - 1: image 0 swaps in, image 1 is written from the strobe's edge
+      e = next_edge(e, 1200);
+      for (int c = 0; c < CARRIERS; c++) begin
+        strobe_edge = e + SPREAD * c;
+        boundary_image(c, 1);
+        send_exact(strobe_edge, header(OPCODE_WRITE, c, 0, IMAGE_WORDS));
+        for (int i = 0; i < IMAGE_WORDS; i++)
+          send_word(1'b0, images[c][i]);
+        strobe_carrier(c, strobe_edge);
+      end
+
+      // slot k: image 1 committed just before the strobe, image 2 right after
+      e = e + 1100;
+      for (int c = 0; c < CARRIERS; c++) begin
+        strobe_edge = e + SPREAD * c;
+        boundary_image(c, 2);
+        send_exact(strobe_edge - 1 - c % 2, header(OPCODE_COMMIT, c, 0, 0));
+        send_exact(strobe_edge, header(OPCODE_WRITE, c, 0, IMAGE_WORDS));
+        for (int i = 0; i < IMAGE_WORDS; i++)
+          send_word(1'b0, images[c][i]);
+        commit(c);
+        strobe_carrier(c, strobe_edge);
+      end
+      wait_desc_idle();
+      for (int c = 0; c < CARRIERS; c++) begin
+        check_status(c);
+        check_counters(c);
+        if (!model.pending[c] || model.desc_error_count[c] != errors[c])
+          fail($sformatf("bench: carrier %0d image 2 not pending after the swap of image 1", c));
+      end
+
+      // slot k + 1: symbol 13 on either side of the strobe's edge, then symbol 0
+      e = e + 1100;
+      if (e < soon() + WORDS + 4)
+        e = soon() + WORDS + 4;
+      for (int c = 0; c < CARRIERS; c++) begin
+        strobe_edge = e + SPREAD * c;
+        if (!boundary_differs(c))
+          fail($sformatf("bench: carrier %0d slots k and k + 1 do not differ in every word", c));
+        for (int w = 0; w < WORDS; w++)
+          request_one(c, strobe_edge - WORDS + w, 13, w, -1);
+        for (int w = 0; w < WORDS; w++)
+          request_one(c, strobe_edge + w, 13, w, -1);
+        for (int w = 0; w < WORDS; w++)
+          request_one(c, strobe_edge + WORDS + w, 0, w, -1);
+        strobe_carrier(c, strobe_edge);
+      end
+
+      // slot k + 2
+      e = e + 1100;
+      for (int c = 0; c < CARRIERS; c++) begin
+        strobe_edge = e + SPREAD * c;
+        strobe_carrier(c, strobe_edge);
+        request_slot(c, strobe_edge);
+      end
+      wait_requests_done();
+      for (int c = 0; c < CARRIERS; c++)
+        check_status(c);
+      info("slot boundary: COMMIT one edge before the strobe (even carriers) or two (odd), the next image from the strobe's edge");
+      info($sformatf("slot boundary: symbol 13 asked for %0d edges before and after each strobe, %0d responses checked",
+                     WORDS, responses_checked));
     endtask
 
     // ====================================================================
@@ -1829,6 +2095,8 @@ module reoc_tb;
     // Pattern p on symbol p alone, with a period of each kind. Pattern 6
     // has the prime period 13 and its offset on the first slot compiled
     // from the image, so that a compile that takes a wrong mu misses it.
+    // Pattern 10 has period 1023, longer than any frame, and its offset on
+    // slot 0 of the next frame, so it shows a wrong wrap of either number.
     function automatic void periodic_image(int c, int mu, int sfn, int slot);
       int periods [PATTERNS] = '{10, 20, 0, 1, 7, 5, 13, 40, 3, 160, 1023, 2};
       int offsets [PATTERNS] = '{5, 13, 3, 0, 3, 5, 0, 17, 2, 33, 1000, 1};
@@ -1843,6 +2111,8 @@ module reoc_tb;
           offset = periods[p];
         if (p == 6)
           offset = compiled_absolute(sfn, slot, mu) % periods[p];
+        if (p == 10)
+          offset = compiled_absolute(sfn, slots_per_frame(mu) - 1, mu) % periods[p];
         images[c][base] = pattern_header(1, (p % 3) == 0, p % 4, 12'h111 << (p % 4), 14'h0001 << p,
                                          periods[p], offset);
         set_prbs(images[c], base + 1, 10 * p, 10 * p + 40 + c);
@@ -1851,7 +2121,7 @@ module reoc_tb;
 
     task automatic test_periodicity();
       localparam int SWAP = 7;
-      int     first_mu   [CARRIERS] = '{0, 0, 0, 0, 1, 1, 2, 3};
+      int     first_mu   [CARRIERS] = '{0, 0, 1, 1, 2, 2, 3, 3};
       int     second_sfn [CARRIERS];
       longint e;
       int     slots;
@@ -1866,9 +2136,12 @@ module reoc_tb;
       end
       load_all();
 
-      // Requests in two slots of three. At the strobe of slot SWAP every
-      // carrier swaps to an image with the other numerology, 3 - mu, and
-      // is numbered afresh, so that every bit of mu is seen both ways.
+      // Requests in two slots of three and in every slot 0. At the strobe
+      // of slot SWAP every carrier swaps to an image with the other
+      // numerology, 3 - mu, and is numbered afresh, so that every bit of
+      // mu is seen both ways. The slot number wraps for every mu in both
+      // images, and the frame number wraps from 1023 for every mu in the
+      // first.
       e = soon() + 4;
       slots = 14;
       strobe_all(e);
@@ -1893,11 +2166,14 @@ module reoc_tb;
             carrier_mu[c] = 3 - first_mu[c];
             set_numbering(c, second_sfn[c], slots_per_frame(carrier_mu[c]) - 3);
           end
-        if (index < slots) begin
-          strobe_all(next);
-          if (index % 3 != 0 && index != SWAP)
-            request_all(next);
-        end
+        if (index < slots)
+          for (int c = 0; c < CARRIERS; c++) begin
+            bit wraps;
+            wraps = (next_slot[c] == 0);
+            strobe_carrier(c, next);
+            if ((index % 3 != 0 || wraps) && index != SWAP)
+              request_slot(c, next);
+          end
 
         // the compile that just ended, one carrier in full and two in part
         check_symbols(slot % 8);
@@ -1908,7 +2184,14 @@ module reoc_tb;
       wait_requests_done();
       for (int c = 0; c < CARRIERS; c++)
         check_status(c);
-      info($sformatf("%0d slots with strobes, requests in two of three, frame 1023 wraps to 0 on odd carriers", slots));
+      for (int mu = 0; mu < 4; mu++) begin
+        if (model.slot_wraps[mu] < 2 || model.frame_wraps[mu] < 1)
+          fail($sformatf("bench: mu %0d has %0d compiles of slot 0 and %0d of frame 0 with a long period",
+                         mu, model.slot_wraps[mu], model.frame_wraps[mu]));
+        info($sformatf("mu %0d: %0d compiles of slot 0 with a pattern of period 1023 on, %0d of them frame 1023 to 0",
+                       mu, model.slot_wraps[mu], model.frame_wraps[mu]));
+      end
+      info($sformatf("%0d slots with strobes, requests in two of three and in slot 0, frame 1023 wraps to 0 on odd carriers", slots));
       info($sformatf("every carrier swaps to mu 3 - mu at slot %0d, %0d compiles, %0d responses checked",
                      SWAP, model.compile_total, responses_checked));
     endtask
@@ -2412,10 +2695,15 @@ module reoc_tb;
       if (latency_max != LATENCY)
         fail($sformatf("request latency %0d cycles, specified %0d", latency_max, LATENCY));
 
-      // a short core reset, then requests at the 4th and 5th edges after it
+      // A short core reset in the middle of carrier 6's image, then requests
+      // at the 4th and 5th edges after it
+      random_image(6, 200, 0, 5);
+      write_image(6);
+      commit(6);
+      wait_cycles(40);
       fall = soon() + 1;
-      schedule_reset(fall, 1'b0);
-      schedule_reset(fall + 3, 1'b1);
+      schedule_reset(fall, 1'b0, 0.68);
+      schedule_reset(fall + 3, 1'b1, 0.2);
       for (int c = 0; c < CARRIERS; c++) begin
         request_one(c, fall - 1, 0, 0, 0);
         request_one(c, fall, 0, 1, 0);
@@ -2423,8 +2711,11 @@ module reoc_tb;
         request_one(c, fall + 3 + 5, 0, 3, 0);
       end
       wait_requests_done();
+      wait_desc_idle();
       check_counters(2);
       check_status(2);
+      check_status(6);
+      check_counters(6);
       info($sformatf("latency %0d cycles on %0d single requests, %0d requests dropped in reset",
                      latency_max, responses_checked, requests_dropped));
     endtask
