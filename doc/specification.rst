@@ -587,7 +587,24 @@ is clocked with a delay equal to that pin's arrival plus the partition's own
 insertion delay. Without it, the partition insertion of up to 250 ps appears
 as skew, and each such bit would need about ten hold buffers at FF.
 
-No clock tree has been built yet, so neither target has been measured.
+The partition's tree is built in three parts. Each of the 110 clock gates
+of the RTL is cloned, before the tree is built, into gates that each drive
+at most 24 registers within 20 um, placed at the centre of their group
+(631 clones in run R8). Only ``clk_core`` then gets a tree, of SLVT
+``BUFx12`` and ``BUFx16f`` buffers under a ``BUFx24`` root, with leaf
+clusters of at most 40 registers within 50 um and of six gates within
+20 um, so a gated register is one gate below a leaf and an ungated one sits
+on a leaf. The six SRAM clock pins are held off the net while the tree is
+built and each gets its own buffer beside the pin, driven from the parent
+of the nearest register leaf. Last, the scan chains are reordered so that
+the flops of one leaf follow each other, which removes most shift paths
+that cross between leaves.
+
+The partition's SDC drives ``clk_core`` from a ``BUFx12``, as the top's tap
+buffer does. On the tree of run R8, with placement parasitics, the
+insertion at SS is 168.5 to 222.6 ps (median 199.4 ps), and the 273
+registers on port paths lie within 30.0 ps of each other. These figures
+are estimates until the routed partition is extracted.
 
 5.3 Port budgets
 ----------------
@@ -772,10 +789,10 @@ partition only on M7.
 9.3 Threshold voltage
 ---------------------
 
-Cells are LVT. SLVT is used for repair on critical paths, up to 25% of the
-cells of each level, to limit standby leakage. RVT may replace LVT to recover
-leakage where slack allows. After placement the partition has no SLVT cell
-(R2) and the top one (R4).
+Cells are LVT. SLVT is used for the partition's clock buffers and gates and
+for repair on critical paths, up to 25% of the cells of each level, to limit
+standby leakage. RVT may replace LVT to recover leakage where slack allows.
+After placement the partition has no SLVT cell (R2) and the top one (R4).
 
 10. Change order
 ================

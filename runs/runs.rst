@@ -26,6 +26,9 @@ R3     7ee27cc  reoc_top   placement   -379.8  -128,544  +2.1   --        --   2
 R4     7ee27cc  reoc_top   placement   +35.0   0         +0.1   --        --   2,734     r03_top_place
 R5     c5260a2  reoc_part  clock tree  +97.9   0         -26.8  --        --   5,290     r04_partition_clock_route
 R6     c5260a2  reoc_part  global rte  +67.8   0         -36.3  0         --   5,290     r04_partition_clock_route
+R7     1c3071c  reoc_part  placement   +133.4  0         -13.6  --        --   4,593     r06_partition_clock_tree
+R8     9e3068a  reoc_part  clock tree  +93.9   0         -8.9   --        --   5,038     r06_partition_clock_tree
+R9     9e3068a  reoc_part  global rte  +62.9   0         -15.8  0         --   5,038     r06_partition_clock_tree
 =====  =======  =========  ==========  ======  ========  =====  ========  ===  ========  ===================
 
 (1) from a global route of the placed database, run as a probe.

@@ -25,7 +25,7 @@ step() {
 }
 
 # ----------------------------------------------------------------------
-# Function stream: model, bench, mutants, four-state check
+# Function stream: model, bench, mutants, coverage, four-state check
 # ----------------------------------------------------------------------
 
 model_cases() {
@@ -40,9 +40,9 @@ model_cases() {
 
 function_stream() {
     step model             model_cases
-    step signoff_top_bench signoff run signoff/reoc_top.toml --only lock,design,bench,mutants \
+    step signoff_top_bench signoff run signoff/reoc_top.toml --only lock,design,bench,mutants,coverage \
                                --out build/signoff/ci_top_function -j 4
-    step signoff_part_bench signoff run signoff/reoc_part.toml --only lock,design,bench,mutants \
+    step signoff_part_bench signoff run signoff/reoc_part.toml --only lock,design,bench,mutants,coverage \
                                --out build/signoff/ci_part_function -j 4
     step xcheck_rtl        make --no-print-directory xcheck-rtl
     step xcheck_fault      make --no-print-directory xcheck-fault
