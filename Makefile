@@ -124,11 +124,12 @@ PART_CLOCK = flow/reoc_part/clock.tcl flow/reoc_part/clock_leaves.tcl $(PART_SDC
 PART_ROUTE = flow/reoc_part/route.tcl
 PART_SPEF  = $(foreach corner,SS TT FF,$(PART)/routed_$(corner).spef)
 
-.PHONY: cts-part global-route-part route-part final-part report-route-part views-route-part
+.PHONY: cts-part global-route-part route-part eco-part final-part report-route-part views-route-part
 
 cts-part:          $(PART)/cts.done
 global-route-part: $(PART)/global_route.done
 route-part:        $(PART)/route.done
+eco-part:          $(PART)/eco.done
 final-part:        $(PART)/final.done
 report-route-part: $(PART)/report_route.done
 views-route-part:  $(PART)/views_route.done
@@ -145,7 +146,10 @@ $(PART)/global_route.key: $(PART)/cts.key FORCE
 $(PART)/route.key: $(PART)/global_route.key FORCE
 	@$(KEY) $@ $<
 
-$(PART)/final.key: $(PART)/route.key FORCE
+$(PART)/eco.key: $(PART)/route.key FORCE
+	@$(KEY) $@ $< flow/reoc_part/eco_hold.tcl constraints/reoc_part.flow.sdc "=$(ECO_HOLD) $(ECO_HOLD_MARGIN)"
+
+$(PART)/final.key: $(PART)/eco.key FORCE
 	@$(KEY) $@ $<
 
 $(PART)/report_route.key: $(PART)/final.key FORCE
@@ -168,9 +172,29 @@ $(PART)/global_route.done: $(PART)/cts.done $(PART)/global_route.key
 $(PART)/route.done: $(PART)/global_route.done $(PART)/route.key
 	$(call orfs,reoc_part) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(DONT_USE)" \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(PART_RESULTS)/5_route.odb $(PART)/drt.odb
 	touch $@
 
-$(PART)/final.done: $(PART)/route.done $(PART)/final.key
+# Hold on the routed database, from extracted parasitics, by a scripted
+# ECO that starts again from the detailed route each time. Its detailed
+# route rerouted every net instead of the changed ones and did not
+# converge (run R11), so it runs only with ECO_HOLD=1, and by default
+# the detailed route passes on unchanged.
+ECO_HOLD        ?= 0
+ECO_HOLD_MARGIN ?= 6
+
+$(PART)/eco.done: $(PART)/route.done $(PART)/eco.key
+	test -f $(PART)/drt.odb || cp $(PART_RESULTS)/5_route.odb $(PART)/drt.odb
+	cp $(PART)/drt.odb $(PART_RESULTS)/5_route.odb
+	if [ "$(ECO_HOLD)" = 1 ]; then \
+	  $(call orfs,reoc_part) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(DONT_USE)" \
+	    run RUN_SCRIPT=$(ROOT)/flow/reoc_part/eco_hold.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco_hold REOC_FLOW_SDC=$(ROOT)/constraints/reoc_part.flow.sdc \
+	    REOC_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN); \
+	fi
+	touch $@
+
+$(PART)/final.done: $(PART)/eco.done $(PART)/final.key
 	$(call orfs,reoc_part) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(DONT_USE)" \
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cp $(PART_RESULTS)/6_final.odb $(PART)/routed.odb

@@ -29,6 +29,8 @@ R6     c5260a2  reoc_part  global rte  +67.8   0         -36.3  0         --   5
 R7     1c3071c  reoc_part  placement   +133.4  0         -13.6  --        --   4,593     r06_partition_clock_tree
 R8     9e3068a  reoc_part  clock tree  +93.9   0         -8.9   --        --   5,038     r06_partition_clock_tree
 R9     9e3068a  reoc_part  global rte  +62.9   0         -15.8  0         --   5,038     r06_partition_clock_tree
+R10    9e3068a  reoc_part  detail rte  +98.3   0         -16.5  0         0    5,038     r07_partition_route
+R11    9e3068a  reoc_part  hold ECO    --      --        --     --        --   --        r07_partition_route
 =====  =======  =========  ==========  ======  ========  =====  ========  ===  ========  ===================
 
 (1) from a global route of the placed database, run as a probe.

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 # klayout -zz -r layout_image.py -rd def_file=FILE -rd lefs="LEF ..." -rd png=FILE
-#   [-rd size="WIDTH HEIGHT"]
+#   [-rd size="WIDTH HEIGHT"] [-rd routed=1]
 
 import pya
 
@@ -27,6 +27,11 @@ view.set_config("ghost-cells-visible", "false")
 # Cell outlines below the top cell in blue, macros (their M4 blockage)
 # in violet, then the M5 and M6 straps.
 colors = {"OUTLINE": 0x7d9cc4, "M4": 0xd8b0e0, "M5": 0x2060ff, "M6": 0x10a010}
+
+# A routed DEF shows its signal layers instead, M2 to M6.
+if globals().get("routed", "0") == "1":
+    colors = {"M2": 0xe0a040, "M3": 0xd04040, "M4": 0x9050c0,
+              "M5": 0x2060ff, "M6": 0x10a010, "M7": 0x606060}
 layout = view.active_cellview().layout()
 for node in view.each_layer():
     info = layout.get_info(node.layer_index())
