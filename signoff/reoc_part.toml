@@ -31,6 +31,10 @@ sdc  = ["constraints/reoc_part.shift.sdc"]
 # derive it: the time outside the partition, from its mean clock arrival.
 
 [[timing.port]]
+name   = "clk_core"
+driver = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
 name     = "desc_*"
 modes    = ["func"]
 input_ns = [0.0, 0.450]

@@ -249,6 +249,12 @@ estimate_parasitics -placement
 
 report_clock_skew -digits 1
 
+# The cloned gates load the test-enable and enable nets that placement
+# had buffered, so their slew and capacitance are repaired first.
+repair_design_helper
+detailed_placement
+estimate_parasitics -placement
+
 # Hold repair can stop at its buffer limit (RSZ-0060) with endpoints
 # left. The run then goes on, and those endpoints stand in the reports.
 if {[catch {repair_timing_helper} message]} {

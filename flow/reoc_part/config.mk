@@ -111,7 +111,6 @@ export SETUP_SLACK_MARGIN     = 0
 
 export FASTROUTE_TCL = $(REOC_FLOW)/route.tcl
 
-# Hold repair stalls on the same endpoints after the tree (RSZ-0060 at
-# its buffer limit), and in this stage the error would end the run. The
-# tree stage repairs, and global routing only routes.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Slew, capacitance, setup and hold are repaired again on the global
+# route's parasitics before detailed routing.
+export SKIP_INCREMENTAL_REPAIR = 0

@@ -10,33 +10,39 @@ carrier, six SRAMs each) under a top level (`reoc_top`) that holds the APB
 register file, the clock-domain crossings, the resets and the descriptor
 distributor.
 
-![placed partition](runs/img/reoc_part_placed.png)
+![routed partition](runs/img/reoc_part_routed.png)
 
-The design is **not signed off**. Both levels are implemented at full size
-through detailed placement. Clock trees, routing, GDS and the complete
-`signoff run` have not been run yet, and every open item stands in
-`signoff/pending`.
+The design is **not signed off**. The partition is routed, and its
+complete `signoff run` on that database leaves four items open: hold on
+shift paths, slew at the test-enable pins of the cloned clock gates, clock
+slew at TT on 12 pins, and IR drop. The top is routed on the partition's
+routed views (see runs/runs.rst for how far). Every open item stands in
+`signoff/pending` with its figure.
+
+RTL is frozen at commit 1c3071c. A later RTL change needs a reason from a
+report, a review or a failing test, written in its commit.
 
 ## Targets and results
 
-Each figure names the run that produced it (runs/runs.rst) and the commit it ran on.
+Each figure names the run that produced it (runs/runs.rst).
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core at SS, setup | 943.3 ps, WNS >= 0 | +159 ps (placed partition, flow timing) | R2, 7ee27cc |
-| Top, setup at SS | WNS >= 0 | +35 ps (placed top on placed-partition views, estimate) | R4, 7ee27cc |
-| Hold at FF | >= 0 | partition -12 ps before the clock tree and hold repair | R2, 7ee27cc |
-| Compile of a twelve-pattern slot | <= 799 cycles | 767 cycles (`bench_compile_cycles`) | bench workload, 4ee932f |
-| Request to mask word | <= 9 cycles | 8 cycles (`bench_request_latency_cycles`) | bench workload, 4ee932f |
-| Readout rate | >= 1.0 word per cycle per carrier | 1.000 (`bench_readout_words_per_cycle`) | bench workload, 4ee932f |
-| Partition cells | about 27,000 | 25,154 synthesized, 24,579 placed | R1, R2, 7ee27cc |
-| Top cells (own) | about 12,000 | 13,958 synthesized | R1, 7ee27cc |
-| Partition utilization | 52% (routed) | 50.0% at placement; routed not yet measured | R2, 7ee27cc |
-| Partition outline | about 3:1 | 249.5 x 94.0 um (2.66:1) | R1, R2, 7ee27cc |
-| Top channels | <= 12 um | 11.88 um | R4, 7ee27cc |
-| Routing layers | partition M6, top M7 | set in the flow; not yet routed | -- |
-| SLVT share | <= 25% of cells | 0% at placement | R2, 7ee27cc |
-| Static IR drop | 0.8% partition, 2.2% top | not yet run | -- |
+| Partition setup at SS | 943.3 ps, WNS >= 0 | +98.3 ps, extracted | R10 |
+| Partition hold at SS, TT, FF | >= 0 | +0.9, -6.3 and -16.5 ps (shift paths, 11 endpoints at FF) | R10 |
+| Compile of a twelve-pattern slot | <= 799 cycles | 767 cycles (`bench_compile_cycles`) | bench |
+| Request to mask word | <= 9 cycles | 8 cycles (bench); 8 register stages in the previous placed netlists (`make measure-latency`) | bench |
+| Readout rate | >= 1.0 word per cycle per carrier | 1.000 (`bench_readout_words_per_cycle`) | bench |
+| Partition cells | about 27,000 | 23,260 synthesized, 27,775 routed | R10 |
+| Top cells (own) | about 12,000 | 13,958 synthesized | R1 |
+| Partition utilization | 52% (routed) | 51.96% (`make measure-utilization`) | R10 |
+| Partition outline | about 3:1 | 249.534 x 93.96 um, 23,446 um2 (2.66:1) | R10 |
+| Partition clock insertion | <= 250 ps | 216.4 ps at SS (`make measure-clock`) | R10 |
+| Skew on port paths | <= 30 ps | 23.3 ps over 273 port registers at SS | R10 |
+| Top channels | <= 12 um | 11.88 um | R4 |
+| Routing layers | partition M6, top M7 | partition routed to M6, 0 router markers | R10 |
+| SLVT share | <= 25% of cells | 3.5% of the partition's cells | R10 |
+| Static IR drop | 0.8% partition, 2.2% top | partition 1.43% VDD, 1.48% VSS | R10 |
 
 ## Running
 
@@ -52,7 +58,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs, in two parallel streams: the reference model's tests and a check
 that the committed replay cases equal a fresh run of their generator;
-`signoff run --only lock,design,bench,mutants` on both levels; the
+`signoff run --only lock,design,bench,mutants,coverage` on both levels; the
 four-state reset simulation and its fault case; the partition through
 global placement with the flow's own checks (unconstrained endpoints,
 constraints that match nothing, illegal macros, unconnected supplies) and
@@ -60,8 +66,15 @@ the floorplan and scan check with its fault case; the partition's views and
 the top's synthesis; `signoff run --early` on both levels; and the scan
 shift simulation of the placed partition.
 
-Other targets: `make place-part`, `make place-top` (through detailed
-placement), `make scan-part`, `make xcheck-part`, `make model-cases`.
+`make signoff` builds both levels from a clean checkout to GDS and
+hand-off views, then runs `signoff run` on each level and the own checks:
+scan shift and four-state simulations of the routed netlists, utilization,
+SLVT share, channel widths, clock insertion and skew, request latency,
+flat timing across the hierarchy, and the fault case of each. It takes
+hours and runs outside CI. Its steps are also targets of their own:
+`make route-part`, `make views-route-part` (hand-off views of the routed
+partition in `build/reoc_part/handoff`), `make measure`, `make flat-timing`,
+`make scan-part`, `make xcheck-part`, `make model-cases`.
 `build/` holds every result and is not committed.
 
 ## Layout of the repository
@@ -82,11 +95,12 @@ placement), `make scan-part`, `make xcheck-part`, `make model-cases`.
 ## Status
 
 Closed: specification, RTL of both levels at full size (`LANES` = 6), the
-self-checking testbench (twelve runs, all passing), mutants (30 of 30 and
-20 of 20 caught at the top on the default draw; survivors at other draws
-and at the partition are listed in runs/r05_bench_mutants.rst), coverage of the partition RTL (passed in a
-complete partition run, which failed only on the missing routed database),
-constraints by mode, and placement of both levels.
+self-checking testbench (twelve runs, all passing), coverage (100% of lines
+and branches on both levels, in CI), constraints by mode, placement of
+both levels, the partition's clock tree, routing, GDS and hand-off views,
+and its complete sign-off run (run R10).
 
-Open: clock trees, routing, GDS, hand-off views, the complete sign-off run
-at both levels, coverage, IR drop, flat timing, and the change-order ECO.
+Open: the partition items in `signoff/pending` (hold on shift paths,
+test-enable slew, clock slew at TT, IR drop), the top's routing, GDS and
+complete sign-off run, flat timing on routed netlists, mutant survivors
+listed in runs/r05_bench_mutants.rst, and the change-order ECO.
