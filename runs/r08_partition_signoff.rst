@@ -75,6 +75,8 @@ structure, antenna, grid and routing passed.
   record was written.
 - The 11 hold misses are the shift paths that the hold repair at the tree
   left; the repair at global route takes them in R12.
-- The drop above M1 lies in the 5 um band between the macros' north edge
-  and the core's, where the M5 straps stop short of the macros' pin
-  edges. The grid needs straps in that band, which is a floorplan change.
+- The worst drop lies at the north edge of mask macro M1, beside the SRAM
+  clock buffer of that macro, where channel A meets the band between the
+  macros and the core's edge. The drop map (``ir/VDD.voltage.csv`` of the
+  run) has not been read further yet, so the cause and the grid change
+  are still to be found.
