@@ -75,8 +75,11 @@ structure, antenna, grid and routing passed.
   record was written.
 - The 11 hold misses are the shift paths that the hold repair at the tree
   left; the repair at global route takes them in R12.
-- The worst drop lies at the north edge of mask macro M1, beside the SRAM
-  clock buffer of that macro, where channel A meets the band between the
-  macros and the core's edge. The drop map (``ir/VDD.voltage.csv`` of the
-  run) has not been read further yet, so the cause and the grid change
-  are still to be found.
+- Of the 88,604 rail points in ``ir/VDD.voltage.csv``, 130 lie above
+  0.8%, all on M1 rails, and nearly all of them in the two mask channels
+  (x 120 to 140 um and 170 to 180 um) with a few beside the descriptor
+  banks (x 20 um). The channels carry the densest logic, and their M5
+  straps keep 3 um clear of the macros' pin edges, which leaves about two
+  straps across a 16 um channel to feed its rails. Denser M5 straps in the
+  channels, or a narrower keep-out where the router allows it, is the
+  grid change to try; it needs a new floorplan.
