@@ -53,11 +53,7 @@ module reoc_desc_bank #(
     wire [7:0] address = desc_data_e2[7:0];
     wire [8:0] end_sum = address + length;
 
-    // An image is one WRITE packet of every word from address 0. Any other
-    // packet refused for this carrier tears the shadow as well, so that a
-    // commit can activate only an image whose every packet was stored.
     wire write_cut = header & write_open;
-    wire torn_now  = flag_torn | swap | write_cut | header_error;
 
     wire write_ok  = (opcode == 4'd1) & (length != 8'd0) & (end_sum <= IMAGE_WORDS);
     wire commit_ok = (opcode == 4'd2) & ~(flag_torn | swap | write_cut);
@@ -65,6 +61,11 @@ module reoc_desc_bank #(
     wire accept_write  = header & ~pending_now & write_ok;
     wire accept_commit = header & ~pending_now & commit_ok;
     wire header_error  = header & ~accept_write & ~accept_commit;
+
+    // An image is one WRITE packet of every word from address 0. Any other
+    // packet refused for this carrier tears the shadow as well, so that a
+    // commit can activate only an image whose every packet was stored.
+    wire torn_now  = flag_torn | swap | write_cut | header_error;
 
     // ------------------------------------------------------------------
     // Payload
