@@ -355,6 +355,7 @@ include flow/reoc_top/stages.mk
 include flow/checks.mk
 include flow/measure.mk
 include flow/flat.mk
+include formal/formal.mk
 
 .PHONY: ci model-cases signoff
 

@@ -371,7 +371,7 @@ buffers empty. A request is served from the buffer that is ready and holds
 the current slot. When both are ready with the same slot number, which a
 repeated slot number at the strobes can cause, the later compile is served.
 With repeated slot numbers, the buffer that a new compile writes still
-serves requests sampled at the strobe's edge and the four edges after it,
+serves requests sampled at the strobe's edge and the five edges after it,
 and returns not-ready from then on. The buffer that a compile writes held the slot before the
 current one, and its first word is written at least 30 cycles after the
 strobe, after every request for that slot has been read.

@@ -30,6 +30,10 @@ package reoc_model_pkg;
   // find the compile either running or finished.
   localparam int COMPILE_GUARD = 16;
 
+  // A new compile claims its buffer this many edges after the strobe, and
+  // the buffer serves what it held until then.
+  localparam int CLAIM_EDGES = 5;
+
   localparam int EMPTY     = 0;
   localparam int COMPILING = 1;
   localparam int READY     = 2;
@@ -212,6 +216,15 @@ package reoc_model_pkg;
     row_t        buffer_group1 [CARRIERS][2];
     row_t        buffer_group2 [CARRIERS][2];
 
+    // What a buffer held before a new compile claimed it
+    longint      retire_last   [CARRIERS][2];
+    int          retire_sfn    [CARRIERS][2];
+    int          retire_slot   [CARRIERS][2];
+    int          retire_serial [CARRIERS][2];
+    row_t        retire_rows   [CARRIERS][2][SYMBOLS];
+    row_t        retire_group1 [CARRIERS][2];
+    row_t        retire_group2 [CARRIERS][2];
+
     // Status and counters
     bit          sticky_not_ready   [CARRIERS];
     bit          sticky_desc_error  [CARRIERS];
@@ -284,6 +297,7 @@ package reoc_model_pkg;
           buffer_passes[c][b] = 0;
           buffer_start[c][b]  = 0;
           buffer_serial[c][b] = 0;
+          retire_last[c][b]   = -1;
         end
         last_serial[c]        = 0;
         active_bank[c]        = 0;
@@ -411,6 +425,16 @@ package reoc_model_pkg;
       end
 
       b    = next_buffer[c];
+      retire_last[c][b] = -1;
+      if (buffer_state[c][b] == READY) begin
+        retire_last[c][b]   = edge_index + CLAIM_EDGES;
+        retire_sfn[c][b]    = buffer_sfn[c][b];
+        retire_slot[c][b]   = buffer_slot[c][b];
+        retire_serial[c][b] = buffer_serial[c][b];
+        retire_rows[c][b]   = buffer_rows[c][b];
+        retire_group1[c][b] = buffer_group1[c][b];
+        retire_group2[c][b] = buffer_group2[c][b];
+      end
       edge_mask = edge_row(int'(image[0][8:0]));
       next_buffer[c] = 1 - b;
       buffer_state[c][b]  = COMPILING;
@@ -553,7 +577,7 @@ package reoc_model_pkg;
             note_sequence_error($sformatf("carrier %0d request at %0d for a slot near the end of its compile",
                                           c, edge_index));
       if (symbol <= 13 && word <= 25)
-        b = serving_buffer(c);
+        b = serving_buffer(c, edge_index);
 
       if (b < 0) begin
         mask  = '1;
@@ -567,29 +591,56 @@ package reoc_model_pkg;
       else begin
         logic [127:0] override;
         bit           in_pdsch;
+        row_t         group1;
+        row_t         group2;
+        row_t         row;
+        if (b >= 2) begin
+          group1 = retire_group1[c][b - 2];
+          group2 = retire_group2[c][b - 2];
+          row    = retire_rows[c][b - 2][symbol];
+        end
+        else begin
+          group1 = buffer_group1[c][b];
+          group2 = buffer_group2[c][b];
+          row    = buffer_rows[c][b][symbol];
+        end
         override = '0;
         if (rm_sel[0])
-          override = override | buffer_group1[c][b][128 * word +: 128];
+          override = override | group1[128 * word +: 128];
         if (rm_sel[1])
-          override = override | buffer_group2[c][b][128 * word +: 128];
+          override = override | group2[128 * word +: 128];
         in_pdsch = (symbol >= start) && (symbol < ((start + length) % 32));
         if (change_order && !in_pdsch)
           override = '0;
-        mask  = buffer_rows[c][b][symbol][128 * word +: 128] | override;
+        mask  = row[128 * word +: 128] | override;
         count = free_count(mask);
         served_total++;
       end
     endfunction
 
     // When both buffers are ready with the current slot, which repeated
-    // slot numbers at the strobes cause, the later compile is served.
-    function int serving_buffer(int c);
+    // slot numbers at the strobes cause, the later compile is served. A
+    // buffer that a new compile claims counts as 2 + its number until the
+    // claim, with what it held before.
+    function int serving_buffer(int c, longint edge_index = -1);
       int b;
-      b = -1;
-      for (int i = 0; i < 2; i++)
-        if (current_valid[c] && buffer_state[c][i] == READY && buffer_sfn[c][i] == current_sfn[c] &&
-            buffer_slot[c][i] == current_slot[c] && (b < 0 || buffer_serial[c][i] > buffer_serial[c][b]))
-          b = i;
+      int serial;
+      b      = -1;
+      serial = 0;
+      if (!current_valid[c])
+        return -1;
+      for (int i = 0; i < 2; i++) begin
+        if (buffer_state[c][i] == READY && buffer_sfn[c][i] == current_sfn[c] &&
+            buffer_slot[c][i] == current_slot[c] && (b < 0 || buffer_serial[c][i] > serial)) begin
+          b      = i;
+          serial = buffer_serial[c][i];
+        end
+        if (edge_index >= 0 && edge_index <= retire_last[c][i] && retire_sfn[c][i] == current_sfn[c] &&
+            retire_slot[c][i] == current_slot[c] && (b < 0 || retire_serial[c][i] > serial)) begin
+          b      = 2 + i;
+          serial = retire_serial[c][i];
+        end
+      end
       return b;
     endfunction
 

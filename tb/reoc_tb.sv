@@ -2316,6 +2316,36 @@ module reoc_tb;
         check_status(round);
         check_counters(7 - round);
       end
+
+      // A repeated slot number that abandons a compile. The new compile
+      // claims the buffer that holds the current slot, which serves the
+      // requests of the strobe's edge and the five edges after it. Each
+      // round adds three compiles, so the second has the buffers the other
+      // way round.
+      e = next_edge(e, 1030);
+      strobe_all(e);
+      for (int round = 0; round < 2; round++) begin
+        e = next_edge(e, 1030);
+        for (int c = 0; c < CARRIERS; c++) begin
+          repeat_sfn[c]  = next_sfn[c];
+          repeat_slot[c] = next_slot[c];
+          strobe_carrier(c, e);
+          request_one(c, e + 100, 13, 25, -1);
+        end
+        e = e + 200;
+        for (int c = 0; c < CARRIERS; c++) begin
+          set_numbering(c, repeat_sfn[c], repeat_slot[c]);
+          strobe_carrier(c, e);
+          for (int i = 0; i < 10; i++)
+            request_one(c, e + i, i, 2 * i + round, -1);
+        end
+        e = next_edge(e, 1030);
+        strobe_all(e);
+        request_all(e);
+        wait_requests_done();
+        check_status(2 + round);
+        check_counters(4 + round);
+      end
       info($sformatf("%0d abandoned compiles, %0d not-ready and %0d served responses",
                      model.overrun_total, model.not_ready_total, model.served_total));
     endtask
