@@ -135,7 +135,9 @@ A request sampled at the west pins at edge ``t`` is answered by
 ``mask_valid[c]`` high at the east pins from edge ``t + 7`` to edge ``t + 8``,
 so that the RE demapper samples it at edge ``t + 8``. The request latency is
 8 cycles, against a bound of 9. Every request gets exactly one response, in
-request order, and a cycle with no request gives ``mask_valid`` low.
+request order, and a cycle with no request gives ``mask_valid`` low. While
+``mask_valid`` is low, ``mask_word`` and ``mask_count`` carry no value and
+may change.
 
 The response to a request is one of these two cases:
 

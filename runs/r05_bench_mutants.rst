@@ -195,8 +195,10 @@ yet proved, and two change only what the specification leaves open.
 - Part 16, ``readout_read`` without reset, and top 94, M0 read without a
   valid request: both change ``mask_word`` and ``mask_count`` only in
   cycles with ``mask_valid`` low, the first for a request cut by a core
-  reset. The specification gives no value for these outputs while
-  ``mask_valid`` is low, so no test can judge them.
+  reset. The interface specification (section 3.3) now states that these
+  outputs carry no value and may change while ``mask_valid`` is low, so
+  both mutants change nothing that it defines. No test can catch them,
+  and no proof was written.
 
 3.5 Results
 -----------

@@ -19,8 +19,10 @@ slew at TT on 12 pins, and IR drop. The top is routed on the partition's
 routed views (see runs/runs.rst for how far). Every open item stands in
 `signoff/pending` with its figure.
 
-RTL is frozen at commit 1c3071c. A later RTL change needs a reason from a
-report, a review or a failing test, written in its commit.
+RTL is frozen at commit c868e05, which differs from the RTL of runs R7 to
+R12 (commit 1c3071c) only in the order of two declarations, proved
+equivalent. A later RTL change needs a reason from a report, a review or
+a failing test, written in its commit.
 
 ## Targets and results
 
