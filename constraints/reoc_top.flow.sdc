@@ -36,3 +36,29 @@ source constraints/reoc_top.ports.sdc
 set_multicycle_path -setup 10 -from [get_ports scan_en]
 # The hold check stays on the launch edge.
 set_multicycle_path -hold 9 -from [get_ports scan_en]
+# scan_en also reaches the pclk scan flops. Its input delay counts from
+# the clk_core tree's mean arrival, which the crossing bound of one
+# period ignores, so it gets the same ten periods there.
+set_max_delay 9433 -from [get_ports scan_en] -to [get_clocks pclk]
+
+# ----------------------------------------------------------------------
+# Partition scan chains
+# ----------------------------------------------------------------------
+
+# Chains 0 to 31 belong to the partitions and pass the top without a
+# register, from the south end of the west edge to partitions up to
+# 750 um away. They carry data only while shifting at 100 MHz, so each
+# gets ten functional periods here, with its hold check on the launch
+# edge.
+set partition_scan_in  {}
+set partition_scan_out {}
+for {set chain 0} {$chain < 32} {incr chain} {
+  lappend partition_scan_in  "scan_in\[$chain\]"
+  lappend partition_scan_out "scan_out\[$chain\]"
+}
+set_multicycle_path -setup 10 -from [get_ports $partition_scan_in]
+# hold stays on the launch edge
+set_multicycle_path -hold 9 -from [get_ports $partition_scan_in]
+set_multicycle_path -setup 10 -to [get_ports $partition_scan_out]
+# hold stays on the launch edge
+set_multicycle_path -hold 9 -to [get_ports $partition_scan_out]

@@ -30,3 +30,25 @@ set_clock_uncertainty -hold  8  [get_clocks pclk]
 set_case_analysis 0 [get_ports scan_en]
 
 source constraints/reoc_top.ports.sdc
+
+# ----------------------------------------------------------------------
+# Partition scan chains
+# ----------------------------------------------------------------------
+
+# Chains 0 to 31 belong to the partitions and pass the top without a
+# register, from the south end of the west edge to partitions up to
+# 750 um away. They carry data only while shifting at 100 MHz, so each
+# gets ten functional periods here, with its hold check on the launch
+# edge.
+set partition_scan_in  {}
+set partition_scan_out {}
+for {set chain 0} {$chain < 32} {incr chain} {
+  lappend partition_scan_in  "scan_in\[$chain\]"
+  lappend partition_scan_out "scan_out\[$chain\]"
+}
+set_multicycle_path -setup 10 -from [get_ports $partition_scan_in]
+# hold stays on the launch edge
+set_multicycle_path -hold 9 -from [get_ports $partition_scan_in]
+set_multicycle_path -setup 10 -to [get_ports $partition_scan_out]
+# hold stays on the launch edge
+set_multicycle_path -hold 9 -to [get_ports $partition_scan_out]

@@ -19,7 +19,12 @@ set_timing_derate -late  1.05 -net_delay
 # Drivers and loads
 # ----------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+# Timing views are written with reoc_views set, since a driver on a
+# clock port would be counted into every arc of the view.
+if {![info exists ::reoc_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {clk_core pclk}]
+}
 set_load 10 [all_outputs]
 
 # The cells' own 320 ps slew limit also binds at the ports, so that a

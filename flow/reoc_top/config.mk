@@ -4,7 +4,7 @@
 
 REOC_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 REOC_FLOW  := $(REOC_ROOT)/flow/reoc_top
-REOC_VIEWS := $(REOC_ROOT)/build/reoc_part/views
+REOC_VIEWS ?= $(REOC_ROOT)/build/reoc_part/views
 
 # ----------------------------------------------------------------------
 # Design
@@ -71,3 +71,53 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = $(REOC_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(REOC_FLOW)/place_repair.tcl
 export SKIP_REPORT_METRICS    = 1
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# The trunk, its taps and the partition pin drivers are placed by
+# clock.tcl, which hands the leaf nets to the tree builder. Leaf delays
+# are balanced and timing repaired afterwards, against port budgets
+# that count from the tree's mean arrival.
+export PRE_CTS_TCL            = $(REOC_FLOW)/clock.tcl
+export POST_CTS_TCL           = $(REOC_FLOW)/clock_balance.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export REOC_FLOW_SDC          = $(REOC_ROOT)/constraints/reoc_top.flow.sdc
+
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+                  -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
+                  -sink_clustering_size 20 -sink_clustering_max_diameter 40
+
+# Hold is repaired at SS and FF with 5 ps over the SDC's 8 ps. Inputs
+# need the most, since their budgets count from the mean arrival and
+# the OCV on the whole latency stays in the check.
+export HOLD_SLACK_MARGIN  = 5
+export SETUP_SLACK_MARGIN = 0
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+export FASTROUTE_TCL         = $(REOC_FLOW)/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(REOC_FLOW)/global_route_check.tcl
+
+# M8 and M9 carry only the grid, and the platform gives them no
+# resistance, which stops the final report's drop analysis.
+export PRE_FINAL_REPORT_TCL = $(REOC_FLOW)/final_rc.tcl
+
+# The routed partition's hand-off brings its GDS, which goes into the
+# top's. The placed partition's views have none, and the top's GDS then
+# holds an empty reoc_part cell, which sign-off's DRC and LVS reject.
+REOC_PART_GDS = $(wildcard $(REOC_VIEWS)/reoc_part.gds)
+export ADDITIONAL_GDS = $(REOC_PART_GDS)
+ifeq ($(REOC_PART_GDS),)
+export GDS_ALLOW_EMPTY = reoc_part
+endif
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+# Hold at TT is read from the routed top only, one corner a session.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(REOC_VIEWS)/reoc_part_TT.lib

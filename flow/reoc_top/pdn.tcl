@@ -29,16 +29,19 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 1.600 -pitch 43.2 -offset 10.0
-add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing 1.600 -pitch 43.2 -offset 10.0
+# The M8 and M9 straps of each rail lie 50.4 um apart, the other rail's
+# halfway between, so that every bump of the 50.4 um array of each rail
+# sits on an M9 strap of its own net.
+add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 23.600 -pitch 50.4 -offset 14.2
+add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing 23.600 -pitch 50.4 -offset 14.2
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
-# Wider cut pitches than pdngen's own keep V6 and V8 apart as the deck
-# requires.
+# Wider cut pitches than pdngen's own keep V6, V7 and V8 apart as the
+# deck requires.
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------

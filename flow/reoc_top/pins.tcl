@@ -56,4 +56,18 @@ foreach {carrier patterns} $reoc::shared_groups {
   reoc::pin_column [reoc::ports $patterns] west [expr {$base + $low}] [expr {$base + $high}] M4
 }
 
+# ----------------------------------------------------------------------
+# Core clock
+# ----------------------------------------------------------------------
+
+# clk_core enters at the west end of the middle channel, where the
+# trunk splits to the partition pins and to the register trunk. From
+# the south end it took five more trunk stages (about 240 ps at SS),
+# and the OCV on that latency comes back as hold time at every input.
+set grid [[reoc::block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$grid getGridPatternY 0] track_origin track_count track_step
+set clock_y [reoc::snap $reoc::clock_y [reoc::um $track_step] [reoc::um $track_origin]]
+place_pin -pin_name clk_core -layer M4 -location [list 0.0 $clock_y] \
+  -pin_size {0.240 0.024} -force_to_die_boundary
+
 reoc::check_pins_placed

@@ -10,5 +10,58 @@ foreach {clock chain} $reoc::scan_chains {
     [list [list "scan_in\[$chain\]" "scan_out\[$chain\]"]] \
     $reoc::scan_strips $reoc::scan_not_last 1
 }
+
+# ----------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------
+
+# The top's own scan ports had no logic when the ports were buffered, so
+# they got no port buffer. The last flop of chain 32 then drove its port
+# over the whole wire back from the east column, and placement left that
+# net unrepaired (1.6 ns of slew at SS). A buffer at each port leaves
+# the rest an inner net, which repair_design splits like any other, and
+# keeps the first flop of each chain off the input pin.
+set block [reoc::block]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+foreach {clock chain} $reoc::scan_chains {
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  set net [$bterm getNet]
+  set driver_master [[[[reoc::driver $net] getInst] getMaster] getName]
+  if {[string match BUF* $driver_master]} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  $buffer setLocation [expr {$x + [reoc::dbu 1.0]}] $y
+  $buffer setPlacementStatus PLACED
+  puts "scan: scan_out\[$chain\] buffered at its port"
+}
+
+foreach {clock chain} $reoc::scan_chains {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  set net [$bterm getNet]
+  set loads [lsearch -all -inline -not -exact [$net getITerms] [reoc::driver $net]]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+  set inner_net [odb::dbNet_create $block "scan_in_inner_$chain"]
+  foreach load $loads {
+    $load disconnect
+    $load connect $inner_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner_net
+  $buffer setLocation [expr {$x + [reoc::dbu 1.0]}] $y
+  $buffer setPlacementStatus PLACED
+  puts "scan: scan_in\[$chain\] buffered at its port"
+}
+
 global_connect
 estimate_parasitics -placement

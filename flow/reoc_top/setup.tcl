@@ -14,6 +14,10 @@ namespace eval reoc {
   variable partition_y      6.48
   variable partition_pitch  105.84
 
+  # clk_core enters at the middle of the channel between carriers 3
+  # and 4, where the top's clock trunk splits.
+  variable clock_y          423.9
+
   # Placement keep-outs (um)
   variable row_halo         0.54
 
@@ -22,7 +26,7 @@ namespace eval reoc {
   variable request_band     {4.0 44.0}
   variable shared_band      {48.0 92.0}
   variable shared_groups    {
-    0 {clk_core rst_core_n pclk presetn apb_*}
+    0 {rst_core_n pclk presetn apb_*}
     1 {scan_en scan_in* scan_out*}
     3 {desc_valid desc_first desc_data* desc_ready}
   }

@@ -1,3 +1,114 @@
 # ----------------------------------------------------------------------
 # stages.mk  reoc_top clock tree, routing and hand-off
 # ----------------------------------------------------------------------
+
+# The partition views that the top's timing reads (config.mk), keyed
+# from the tree on, so that pointing REOC_VIEWS at the routed partition
+# builds the tree again.
+TOP_VIEW_DIR   = $(or $(REOC_VIEWS),$(PART)/views)
+TOP_VIEW_FILES = $(addprefix $(TOP_VIEW_DIR)/,reoc_part.lef reoc_part_SS.lib reoc_part_TT.lib reoc_part_FF.lib)
+
+TOP_CLOCK = flow/reoc_top/clock.tcl flow/reoc_top/clock_balance.tcl $(TOP_SDC) $(TOP_VIEW_FILES)
+TOP_ROUTE = flow/reoc_top/route.tcl flow/reoc_top/global_route_check.tcl
+TOP_FINAL = flow/reoc_top/final_rc.tcl
+TOP_CHECK = flow/lib/report_routed.tcl flow/reoc_top/report_clock.tcl constraints/reoc_top.flow.sdc
+TOP_VIEWS = flow/reoc_top/write_handoff.tcl constraints/reoc_top.func.sdc constraints/reoc_top.shift.sdc
+
+.PHONY: cts-top global-route-top route-top final-top report-route-top handoff-top
+
+cts-top:          $(TOP)/cts.done
+global-route-top: $(TOP)/global_route.done
+route-top:        $(TOP)/route.done
+final-top:        $(TOP)/final.done
+report-route-top: $(TOP)/report_route.done
+handoff-top:      $(TOP)/handoff.done
+
+# ----------------------------------------------------------------------
+# Keys
+# ----------------------------------------------------------------------
+
+$(TOP)/cts.key: $(TOP)/place.key FORCE
+	@$(KEY) $@ $< $(TOP_CLOCK) $(TOP_CONFIG):Clock\ tree
+
+$(TOP)/global_route.key: $(TOP)/cts.key FORCE
+	@$(KEY) $@ $< $(TOP_ROUTE) $(TOP_CONFIG):Routing
+
+$(TOP)/route.key: $(TOP)/global_route.key FORCE
+	@$(KEY) $@ $<
+
+$(TOP)/final.key: $(TOP)/route.key FORCE
+	@$(KEY) $@ $< $(TOP_FINAL)
+
+$(TOP)/report_route.key: $(TOP)/final.key FORCE
+	@$(KEY) $@ $< $(TOP_CHECK) $(TOP_CONFIG):Reports
+
+$(TOP)/handoff.key: $(TOP)/report_route.key FORCE
+	@$(KEY) $@ $< $(TOP_VIEWS)
+
+# ----------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------
+
+# The trunk is placed by script and the leaves built by the tree
+# builder. Each stage keeps its database beside its stamp.
+$(TOP)/cts.done: $(TOP)/place.done $(TOP)/cts.key
+	$(call orfs,reoc_top) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(DONT_USE)" do-4_1_cts do-4_cts
+	cp $(TOP_RESULTS)/4_cts.odb $(TOP)/cts.odb
+	cat $(TOP)/reports/asap7/reoc_top/base/clock_arrivals.txt
+	touch $@
+
+# Overflow, setup at SS and hold at FF are judged here, before detailed
+# routing starts.
+$(TOP)/global_route.done: $(TOP)/cts.done $(TOP)/global_route.key
+	$(call orfs,reoc_top) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(DONT_USE)" do-5_1_grt
+	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP)/global_route.odb
+	sed -n '/GRT-0096/,/^Total/p' $(TOP)/logs/asap7/reoc_top/base/5_1_grt.log
+	cat $(TOP)/reports/asap7/reoc_top/base/global_route_summary.txt
+	touch $@
+
+$(TOP)/route.done: $(TOP)/global_route.done $(TOP)/route.key
+	$(call orfs,reoc_top) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(DONT_USE)" \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(TOP_RESULTS)/5_route.odb $(TOP)/route.odb
+	touch $@
+
+$(TOP)/final.done: $(TOP)/route.done $(TOP)/final.key
+	$(call orfs,reoc_top) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(DONT_USE)" \
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(TOP_RESULTS)/6_final.odb $(TOP)/routed.odb
+	touch $@
+
+# Extraction, SPEF and timing for each corner, one corner a session,
+# then clock arrivals at the trunk taps, the partition pins and the top
+# registers on partition paths from that corner's SPEF.
+$(TOP)/report_route.done: $(TOP)/final.done $(TOP)/report_route.key
+	for corner in SS TT FF; do \
+	  $(call orfs,reoc_top) run RUN_SCRIPT=$(ROOT)/flow/lib/report_routed.tcl \
+	    RUN_LOG_NAME_STEM=report_route_$$corner REOC_DB=$(TOP)/routed.odb \
+	    REOC_SDC=constraints/reoc_top.flow.sdc REOC_CORNER=$$corner \
+	    REOC_SPEF=$(TOP)/routed_$$corner.spef REOC_REPORTS=$(TOP)/reports/route \
+	    REOC_DRC=$(TOP)/reports/asap7/reoc_top/base/5_route_drc.rpt; \
+	  $(call orfs,reoc_top) run RUN_SCRIPT=$(ROOT)/flow/reoc_top/report_clock.tcl \
+	    RUN_LOG_NAME_STEM=report_clock_$$corner REOC_DB=$(TOP)/routed.odb \
+	    REOC_SDC=constraints/reoc_top.flow.sdc REOC_CORNER=$$corner \
+	    REOC_SPEF=$(TOP)/routed_$$corner.spef REOC_REPORTS=$(TOP)/reports/route; \
+	done
+	cat $(TOP)/reports/route/summary_*.txt $(TOP)/reports/route/clock_*.txt
+	touch $@
+
+# Hand-off of the routed top: GDS, abstract LEF, a Liberty view and a
+# SPEF for each corner, the netlist and the sign-off constraints.
+$(TOP)/handoff.done: $(TOP)/report_route.done $(TOP)/handoff.key
+	mkdir -p $(TOP)/handoff
+	for corner in SS TT FF; do \
+	  $(call orfs,reoc_top) run RUN_SCRIPT=$(ROOT)/flow/reoc_top/write_handoff.tcl \
+	    RUN_LOG_NAME_STEM=handoff_$$corner REOC_DB=$(TOP)/routed.odb \
+	    REOC_SDC=constraints/reoc_top.func.sdc REOC_CORNER=$$corner \
+	    REOC_SPEF=$(TOP)/routed_$$corner.spef REOC_HANDOFF=$(TOP)/handoff; \
+	  cp $(TOP)/routed_$$corner.spef $(TOP)/handoff/reoc_top_$$corner.spef; \
+	done
+	cp $(TOP_RESULTS)/6_final.gds $(TOP)/handoff/reoc_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP)/handoff/reoc_top.v
+	cp constraints/reoc_top.func.sdc constraints/reoc_top.shift.sdc \
+	  constraints/reoc_top.ports.sdc $(TOP)/handoff/
+	touch $@
