@@ -81,13 +81,16 @@ south end of the block.
 Ports                        Edge  Partition  Height (um)  Pins
 ===========================  ====  =========  ===========  ======
 ``req_*`` of carrier c       west  c          4 to 44      38
-Clocks, resets, ``apb_*``    west  0          48 to 92     85
+``clk_core``                 west  3          105.9        1
+``pclk``, resets, ``apb_*``  west  0          48 to 92     84
 ``scan_*``                   west  1          48 to 92     69
 ``desc_*``                   west  3          48 to 92     67
 ``mask_*`` of carrier c      east  c          1 to 93      137
 ===========================  ====  =========  ===========  ======
 
 Partition c's south edge is at 6.48 + 105.84 x c um above the block's.
+``clk_core`` lies in the middle of the channel between partitions 3 and 4
+(423.9 um above the block's south edge), where the clock trunk starts.
 
 3. Clocks
 =========

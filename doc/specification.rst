@@ -580,12 +580,22 @@ skew of at most 30 ps between any two registers on a port path. The skew
 target also holds flat across the levels, between a top register and the
 partition register at the other end of its path.
 
-The top's trunk runs in the west column from the ``clk_core`` pin, with a tap
-at every partition's clock pin and a branch through the middle channel to
-the east column. Every top register that drives or receives a partition pin
+The top's trunk runs in the west column from the ``clk_core`` pin, which
+enters in the middle channel, with a tap at every partition's clock pin and
+a branch through the middle channel to the east column. Every top register that drives or receives a partition pin
 is clocked with a delay equal to that pin's arrival plus the partition's own
 insertion delay. Without it, the partition insertion of up to 250 ps appears
 as skew, and each such bit would need about ten hold buffers at FF.
+
+The trunk is placed by script: a root chain to the middle of the west
+column, a binary tree there with a ``BUFx12`` tap at each partition pin,
+and a delayed register trunk that splits along the middle channel into west
+and east column trees, whose 16 leaf nets the tree builder completes. The
+top registers on partition paths are then delayed to the mean pin arrival
+plus the insertion of the partition's view. On the routed top of run R13
+the partition pins arrive at 466 to 495 ps at SS and those registers at
+575 to 645 ps, 123 ps after the pins on average against the view's 177 ps,
+which leaves hold misses at the partition pins.
 
 The partition's tree is built in three parts. Each of the 110 clock gates
 of the RTL is cloned, before the tree is built, into gates that each drive

@@ -31,6 +31,8 @@ R8     9e3068a  reoc_part  clock tree  +93.9   0         -8.9   --        --   5
 R9     9e3068a  reoc_part  global rte  +62.9   0         -15.8  0         --   5,038     r06_partition_clock_tree
 R10    9e3068a  reoc_part  detail rte  +98.3   0         -16.5  0         0    5,038     r07_partition_route
 R11    9e3068a  reoc_part  hold ECO    --      --        --     --        --   --        r07_partition_route
+R12    94dde7b  reoc_part  detail rte  +115.0  0         +0.2   0         0    5,057     r09_repair_and_top_route
+R13    4c4ad8e  reoc_top   detail rte  -3.7    -20.4     -40.0  0         0    3,069     r09_repair_and_top_route
 =====  =======  =========  ==========  ======  ========  =====  ========  ===  ========  ===================
 
 (1) from a global route of the placed database, run as a probe.
@@ -39,7 +41,22 @@ R11    9e3068a  reoc_part  hold ECO    --      --        --     --        --   -
 2. Stage reached
 ================
 
-The top has reached placement and the partition global routing, with
-detailed routing started. GDS and the complete sign-off run have not been
-run yet, so no figure here rests on extracted parasitics. Hold at
-placement is reported against ideal clocks and before hold repair.
+Both levels are routed with no router marker and have a GDS. The partition
+of run R10 has its hand-off views and a complete sign-off run (record
+r08_partition_signoff). Run R12 repaired its slew and hold misses through
+routing, without fill, GDS or sign-off yet. The top (R13) was routed on the
+R10 partition's views; its complete sign-off run and flat timing have not
+been run. Figures from R10 on rest on extracted parasitics; the SRAM paths
+rest on typical-only views and are estimates.
+
+3. RTL freeze
+=============
+
+RTL is frozen at commit c868e05. Runs R7 to R13 were built from the RTL of
+commit 1c3071c, which differs from it only in the order of two declarations
+in ``reoc_desc_bank.v``, proved equivalent by Yosys (270 of 270 equivalence
+cells). At freeze the routed partition (R10) has 5,038.0 um2 of cell area
+with taps (4,920.5 um2 without) and 7,022.4 um2 of macros, in a die of
+249.534 x 93.96 um (23,446.2 um2) at 51.96% utilization; 52% exactly needs a
+die of 249.347 x 93.96 um (23,428.7 um2). The top die is 282.96 x 847.8 um
+(239,893 um2) with 11.88 um channels.
