@@ -66,14 +66,44 @@ timing,clocks,electrical`` on the routed top failed slack and electrical
 (139 pins over the slew limit, worst 436 ps) and passed clocks, sdc,
 constrained, exceptions, corners and parasitics.
 
-3. Open
+3. Flat timing and own checks
+=============================
+
+``make flat-timing`` read the routed top netlist and SPEF of R13 and the
+routed partition netlist and SPEF of R10 for each of the eight copies
+(every driver annotated), with the top's func SDC, one corner a session
+(runs/excerpts/r13_flat_timing.txt).
+
+===================  ===========================  ===========================
+Paths                Setup at SS, WNS ps          Hold at FF, WNS ps
+                     (violating endpoints)        (violating endpoints)
+===================  ===========================  ===========================
+inside partitions    +98.4 (0)                    -16.5 (88)
+crossing a pin       +41.9 (0)                    -37.2 (133)
+top only             -3.7 (8)                     -16.2 (492)
+===================  ===========================  ===========================
+
+The registers inside the partitions arrive at 584 to 673 ps at SS and the
+top's at 541 to 606 ps. The worst crossing pair is -104.4 ps at SS (-88.0
+at FF), from a partition's mask output register to the top's mask stage
+register beside it, against the 30 ps target. The hold misses inside the
+partitions are the R10 shift paths, which R12 repairs.
+
+``make measure`` on the same databases: SLVT 3.47% of the partition's
+cells, 0.01% of the top's and 3.21% of the 240,401 cells of the design;
+every channel 11.88 um; request latency 8 register stages from the west
+pins to ``mask_valid``, ``mask_word`` and ``mask_count`` of every carrier.
+
+4. Open
 =======
 
 - A post-route round on the top: extraction at each corner, repair of
   slew and hold, and incremental routing; then a rebuild on the views of
   the R12 partition.
 - The complete sign-off run of the top (DRC, LVS, IR at the bumps,
-  gate-level simulation, equivalence) and flat timing were not run.
+  gate-level simulation, equivalence) was not run.
+- The top's mask stage registers need about 100 ps more delay to meet the
+  30 ps crossing target flat across the levels.
 - The top's synthesis key and ``TOP_LEFS`` name the partition's placed
   views rather than ``REOC_VIEWS``, so pointing the top at the routed
   views rebuilds its synthesis only when forced.

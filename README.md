@@ -18,8 +18,9 @@ leaves four items open: hold on shift paths, slew at the test-enable pins
 of the cloned clock gates, clock slew at TT on 12 pins, and IR drop. A
 second partition route (R12) repaired the first two through routing, but
 has no sign-off run yet. The top (R13) misses setup by 3.7 ps and hold at
-the partition pins by up to 40 ps at FF, and its complete sign-off run and
-flat timing have not been run. Every open item stands in `signoff/pending`
+the partition pins by up to 40 ps at FF, flat timing misses the 30 ps
+crossing skew by 74 ps, and the top's complete sign-off run has not been
+run. Every open item stands in `signoff/pending`
 with its figure.
 
 RTL is frozen at commit c868e05, which differs from the RTL of runs R7 to
@@ -37,17 +38,17 @@ Each figure names the run that produced it (runs/runs.rst).
 | Partition hold at SS, TT, FF | >= 0 | +0.9, -6.3 and -16.5 ps (shift paths, 11 endpoints at FF); +16.5, +11.9 and +0.2 ps after repair at global route (flow SDC, no sign-off run) | R10, R12 |
 | Top setup at SS, hold at FF | >= 0 | -3.7 ps (8 endpoints), -40.0 ps (210 endpoints), on the R10 partition's views | R13 |
 | Compile of a twelve-pattern slot | <= 799 cycles | 767 cycles (`bench_compile_cycles`) | bench |
-| Request to mask word | <= 9 cycles | 8 cycles (bench); 8 register stages in the previous placed netlists (`make measure-latency`) | bench |
+| Request to mask word | <= 9 cycles | 8 cycles (bench); 8 register stages in the routed netlists (`make measure-latency`) | bench, R10, R13 |
 | Readout rate | >= 1.0 word per cycle per carrier | 1.000 (`bench_readout_words_per_cycle`) | bench |
 | Partition cells | about 27,000 | 23,260 synthesized, 27,775 routed | R10 |
 | Top cells (own) | about 12,000 | 18,195 routed, about 3,100 of them hold buffers | R13 |
 | Partition utilization | 52% (routed) | 51.96% (`make measure-utilization`) | R10 |
 | Partition outline | about 3:1 | 249.534 x 93.96 um, 23,446 um2 (2.66:1) | R10 |
 | Partition clock insertion | <= 250 ps | 216.4 ps at SS (`make measure-clock`) | R10 |
-| Skew on port paths | <= 30 ps | 23.3 ps over 273 port registers at SS | R10 |
+| Skew on port paths | <= 30 ps | 23.3 ps over 273 port registers at SS; flat across the levels 104.4 ps (`make flat-timing`) | R10, R13 |
 | Top channels | <= 12 um | 11.88 um; top die 282.96 x 847.8 um | R13 |
 | Routing layers | partition M6, top M7 | partition to M6 and top to M7, 0 router markers each | R10, R13 |
-| SLVT share | <= 25% of cells | 3.5% of the partition's cells | R10 |
+| SLVT share | <= 25% of cells | 3.47% of the partition's, 0.01% of the top's, 3.21% of the design's 240,401 cells | R10, R13 |
 | Static IR drop | 0.8% partition, 2.2% top | partition 1.43% VDD, 1.48% VSS | R10 |
 
 ## Running
@@ -108,6 +109,6 @@ its complete sign-off run (run R10).
 
 Open: the partition items in `signoff/pending` (hold on shift paths,
 test-enable slew, clock slew at TT, IR drop), the top's timing and its
-complete sign-off run, flat timing on the routed netlists, the hold ECO
+complete sign-off run, the crossing skew in flat timing, the hold ECO
 on a routed database (its first form did not converge, run R11), mutant
 survivors listed in runs/r05_bench_mutants.rst, and the change-order ECO.
