@@ -39,7 +39,8 @@ source constraints/reoc_top.ports.sdc
 # register, from the south end of the west edge to partitions up to
 # 750 um away. They carry data only while shifting at 100 MHz, so each
 # gets ten functional periods here, with its hold check on the launch
-# edge.
+# edge. The scan shift simulation asserts this timing at the ports
+# (scripts/scan/scan_protocol.sv).
 set partition_scan_in  {}
 set partition_scan_out {}
 for {set chain 0} {$chain < 32} {incr chain} {

@@ -279,3 +279,11 @@ cycles, so the test program must hold it steady for one 10 ns shift period
 before every capture edge. While ``scan_en`` is high no SRAM is enabled, so
 the memories keep their contents through a shift. The SRAMs are not on the
 chains, and the block has no memory built-in self-test.
+
+Chains 0 to 31 pass the top without a register and are timed over ten
+``clk_core`` cycles in the same way. The scan shift simulation holds its own
+stimulus to this rule with the checker ``scan_protocol``, which requires every
+change of ``scan_en`` or ``scan_in`` to come more than 0 and at most 300 ps
+after a rising edge, the next rising edge at least 9,433 ps after that edge,
+and every sample of ``scan_out`` from 9,133 ps after its launch edge until
+before the next rising edge.

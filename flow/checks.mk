@@ -14,7 +14,8 @@ XCHECK          := $(CHECKS_ROOT)/scripts/xcheck/xcheck.sh
 SCAN_SHIFT      := $(CHECKS_ROOT)/scripts/scan/scan_shift.sh
 WRITE_NET       := $(CHECKS_ROOT)/scripts/scan/write_netlist.tcl
 
-.PHONY: xcheck-rtl xcheck-part xcheck-top xcheck-fault scan-part scan-top scan-fault
+.PHONY: xcheck-rtl xcheck-part xcheck-top xcheck-fault scan-part scan-top scan-fault \
+        scan-protocol-fault
 
 # ----------------------------------------------------------------------
 # Netlists
@@ -79,7 +80,7 @@ scan-top: $(CHECKS)/reoc_top.v $(CHECKS)/reoc_part.v
 # show go in a second netlist.
 SCAN_FAULT = $(CHECKS)/scan_fault
 
-scan-fault: $(CHECKS_PART)/place.done $(CHECKS_PART_DB)
+scan-fault: scan-protocol-fault $(CHECKS_PART)/place.done $(CHECKS_PART_DB)
 	rm -rf $(SCAN_FAULT)
 	mkdir -p $(SCAN_FAULT)
 	REOC_DB=$(CHECKS_PART_DB) REOC_FAULT=link REOC_FAULT_DB=$(SCAN_FAULT)/trace.odb \
@@ -101,3 +102,26 @@ scan-fault: $(CHECKS_PART)/place.done $(CHECKS_PART_DB)
 	grep -q '^FAIL scan: .*\.ce_in high in shift' $(SCAN_FAULT)/shift.log \
 	  || { echo "no FAIL sram"; exit 1; }
 	@echo "scan_shift.sh caught every fault: link enable sram"
+
+# Each run of tests/cases/scan_protocol_faults.txt shifts the clean
+# netlist outside the timing rule that the multicycles rest on.
+SCAN_PROTOCOL        = $(CHECKS)/scan_protocol_fault
+SCAN_PROTOCOL_FAULTS = $(CHECKS_ROOT)/tests/cases/scan_protocol_faults.txt
+
+scan-protocol-fault: $(CHECKS)/reoc_part.v $(SCAN_PROTOCOL_FAULTS)
+	rm -rf $(SCAN_PROTOCOL)
+	mkdir -p $(SCAN_PROTOCOL)
+	grep -v '^#' $(SCAN_PROTOCOL_FAULTS) | while read -r run plusargs; do \
+	  [ -n "$$run" ] || continue; \
+	  if $(SCAN_SHIFT) $(SCAN_PROTOCOL)/$$run reoc_part $$plusargs $< > $(SCAN_PROTOCOL)/$$run.log 2>&1; then \
+	    echo "scan_shift.sh passed the $$run fault"; exit 1; \
+	  fi; \
+	done
+	grep -h '^FAIL scan_protocol' $(SCAN_PROTOCOL)/period.log $(SCAN_PROTOCOL)/late.log
+	grep -q '^FAIL scan_protocol: rising edge .* under 10 periods' $(SCAN_PROTOCOL)/period.log \
+	  || { echo "no FAIL for the next edge"; exit 1; }
+	grep -q '^FAIL scan_protocol: scan_out sampled [0-9.]* ps after' $(SCAN_PROTOCOL)/period.log \
+	  || { echo "no FAIL for the early strobe"; exit 1; }
+	grep -q '^FAIL scan_protocol: scan_in changed .* outside' $(SCAN_PROTOCOL)/late.log \
+	  || { echo "no FAIL for the late change"; exit 1; }
+	@echo "scan_shift.sh caught every protocol fault: period late"

@@ -3,14 +3,21 @@
 # scan_shift.sh  scan shift simulation of a stitched netlist
 # ----------------------------------------------------------------------
 #
-# usage: scan_shift.sh WORK_DIR TOP NETLIST...
+# usage: scan_shift.sh WORK_DIR TOP [+PLUSARG...] NETLIST...
+#   +PLUSARG  passed to the simulation, such as +shift_period=0.9433
 
 set -euo pipefail
 
 root="$(cd "$(dirname "$0")/../.." && pwd)"
-work="${1:?usage: scan_shift.sh WORK_DIR TOP NETLIST...}"
-top="${2:?usage: scan_shift.sh WORK_DIR TOP NETLIST...}"
+work="${1:?usage: scan_shift.sh WORK_DIR TOP [+PLUSARG...] NETLIST...}"
+top="${2:?usage: scan_shift.sh WORK_DIR TOP [+PLUSARG...] NETLIST...}"
 shift 2
+
+plusargs=()
+while [ "$#" -gt 0 ] && [ "${1:0:1}" = "+" ]; do
+  plusargs+=("$1")
+  shift
+done
 
 fail() {
   echo "FAIL scan $top: $*"
@@ -47,16 +54,17 @@ python3 "$root/scripts/scan/scan_chains.py" --top "$top" --netlist "$@" \
 verilator --binary --timing -j 4 --top-module scan_shift \
   -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
   -I"$work" --Mdir "$work/obj" -o scan_shift \
-  "$root/scripts/scan/scan_shift.sv" "$@" "$work/models/cells.v" "$root"/tests/models/*.v \
+  "$root/scripts/scan/scan_shift.sv" "$root/scripts/scan/scan_protocol.sv" \
+  "$@" "$work/models/cells.v" "$root"/tests/models/*.v \
   > "$work/build.log" 2>&1 || fail "Verilator build failed, see $work/build.log"
 
 status=0
-timeout 300 "$work/obj/scan_shift" > "$work/scan_shift.log" 2>&1 || status=$?
-[ "$status" -ne 124 ] || fail "time-out after 300 s"
+timeout 900 "$work/obj/scan_shift" "${plusargs[@]}" > "$work/scan_shift.log" 2>&1 || status=$?
+[ "$status" -ne 124 ] || fail "time-out after 900 s"
 grep -E '^(scan|FAIL|PASS)' "$work/scan_shift.log" || true
 
 if grep -q '^FAIL' "$work/scan_shift.log"; then
   fail "see $work/scan_shift.log"
 fi
-grep -q '^PASS scan' "$work/scan_shift.log" || fail "no result line in $work/scan_shift.log"
+grep -q '^PASS scan:' "$work/scan_shift.log" || fail "no result line in $work/scan_shift.log"
 echo "PASS scan $top in $((SECONDS - started)) s"
