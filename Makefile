@@ -124,10 +124,11 @@ PART_CLOCK = flow/reoc_part/clock.tcl flow/reoc_part/clock_leaves.tcl $(PART_SDC
 PART_ROUTE = flow/reoc_part/route.tcl
 PART_SPEF  = $(foreach corner,SS TT FF,$(PART)/routed_$(corner).spef)
 
-.PHONY: cts-part global-route-part route-part eco-part final-part report-route-part views-route-part
+.PHONY: cts-part global-route-part views-grt-part route-part eco-part final-part report-route-part views-route-part
 
 cts-part:          $(PART)/cts.done
 global-route-part: $(PART)/global_route.done
+views-grt-part:    $(PART)/views_grt.done
 route-part:        $(PART)/route.done
 eco-part:          $(PART)/eco.done
 final-part:        $(PART)/final.done
@@ -166,6 +167,7 @@ $(PART)/cts.done: $(PART)/place.done $(PART)/cts.key
 # Overflow and timing are judged here before detailed routing starts.
 $(PART)/global_route.done: $(PART)/cts.done $(PART)/global_route.key
 	$(call orfs,reoc_part) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(DONT_USE)" do-5_1_grt
+	cp $(PART_RESULTS)/5_1_grt.odb $(PART)/global_route.odb
 	sed -n '/GRT-0096/,/^Total/p' $(PART)/logs/asap7/reoc_part/base/5_1_grt.log
 	touch $@
 
@@ -211,6 +213,19 @@ $(PART)/report_route.done: $(PART)/final.done $(PART)/report_route.key
 	    REOC_DRC=$(PART)/reports/asap7/reoc_part/base/5_route_drc.rpt; \
 	done
 	cat $(PART)/reports/route/summary_*.txt
+	touch $@
+
+# Views of the partition at global route, with its tree, so that the
+# top can build its own tree and route before the partition is routed.
+# Figures that rest on them are estimates; the top's sign-off reads the
+# routed hand-off.
+$(PART)/views_grt.done: $(PART)/global_route.done flow/lib/write_views.tcl
+	for corner in SS TT FF; do \
+	  $(call orfs,reoc_part) run RUN_SCRIPT=$(ROOT)/flow/lib/write_views.tcl \
+	    RUN_LOG_NAME_STEM=views_grt_$$corner REOC_DB=$(PART)/global_route.odb \
+	    REOC_SDC=constraints/reoc_part.flow.sdc REOC_CORNER=$$corner \
+	    REOC_PROPAGATED=1 REOC_VIEWS=$(PART)/views_grt; \
+	done
 	touch $@
 
 # Hand-off views of the routed partition. Each Liberty corner is written

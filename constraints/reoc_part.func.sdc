@@ -23,8 +23,3 @@ set_case_analysis 0 [get_ports scan_en]
 
 source constraints/reoc_part.ports.sdc
 
-# Sign-off drives the clock pin from a BUFx8, the strongest driver that
-# the port rules accept. The flow's BUFx12 gives a few ps less insertion.
-if {![info exists ::reoc_views]} {
-  set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports clk_core]
-}

@@ -42,11 +42,12 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fak
 set data_inputs [all_inputs -no_clocks]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $data_inputs
 
-# The clock port is driven by a tap buffer of the top's trunk. Timing
-# views for the top are written with reoc_views set, since a driver on
-# the clock port would be counted into every arc of the view.
+# The clock port is driven by a tap buffer of the top's trunk, taken as
+# a BUFx8, the strongest driver that the sign-off port rules accept.
+# Timing views for the top are written with reoc_views set, since a
+# driver on the clock port would be counted into every arc of the view.
 if {![info exists ::reoc_views]} {
-  set_driving_cell -lib_cell BUFx12_ASAP7_75t_L -pin Y [get_ports clk_core]
+  set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports clk_core]
 }
 
 # one register input and up to 20 um of wire

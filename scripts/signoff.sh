@@ -28,19 +28,26 @@ PART_DB=build/reoc_part/routed.odb
 TOP_DB=build/reoc_top/routed.odb
 
 # ----------------------------------------------------------------------
-# Layout
+# Layout and sign-off command
 # ----------------------------------------------------------------------
 
-# The top reads the routed partition's hand-off views.
-step part_layout        make --no-print-directory views-route-part
-step top_layout         make --no-print-directory handoff-top REOC_VIEWS=build/reoc_part/handoff
+# The top builds its tree and routes on the partition's views from
+# global route while the partition is routed and signed off. Its GDS
+# takes the routed partition's, and its sign-off reads the routed
+# partition's hand-off views.
+step part_global        make --no-print-directory views-part views-grt-part
 
-# ----------------------------------------------------------------------
-# Sign-off command
-# ----------------------------------------------------------------------
+(
+  step part_layout      make --no-print-directory views-route-part
+  step signoff_part     signoff run signoff/reoc_part.toml --out build/signoff/reoc_part
+) &
+part_job=$!
+step top_route          make --no-print-directory route-top REOC_VIEWS=build/reoc_part/views_grt
+wait $part_job
 
-step signoff_part       signoff run signoff/reoc_part.toml --out build/signoff/reoc_part
-step signoff_top        signoff run signoff/reoc_top.toml --out build/signoff/reoc_top
+step top_layout         make --no-print-directory handoff-top REOC_VIEWS=build/reoc_part/views_grt
+step signoff_top        signoff run signoff/reoc_top.toml -D views=build/reoc_part/handoff \
+                          --out build/signoff/reoc_top
 
 # ----------------------------------------------------------------------
 # Own checks on the routed netlists and databases

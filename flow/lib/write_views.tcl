@@ -23,12 +23,22 @@ read_db $::env(REOC_DB)
 set ::reoc_views 1
 
 # A routed block brings its tree and that corner's SPEF (REOC_SPEF).
-# The placed one is estimated with an ideal clock.
+# A block with its tree but no routes (REOC_PROPAGATED = 1, from the
+# global-route database) is estimated from placement with the tree's
+# propagated clock. The placed one is estimated with an ideal clock.
 if {[info exists ::env(REOC_SPEF)]} {
   set ::clock_tree_built 1
   read_sdc $::env(REOC_SDC)
   set_propagated_clock [all_clocks]
   read_spef $::env(REOC_SPEF)
+} elseif {[info exists ::env(REOC_PROPAGATED)] && $::env(REOC_PROPAGATED)} {
+  set ::clock_tree_built 1
+  read_sdc $::env(REOC_SDC)
+  set_propagated_clock [all_clocks]
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  # the tree was built for clock wires on M5, as the routed block has
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
 } else {
   read_sdc $::env(REOC_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl

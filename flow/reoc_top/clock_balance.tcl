@@ -208,12 +208,20 @@ set insertion [reoc_clock::view_insertion]
 set delay_step 25.0
 set seen {}
 
+# The placement estimate differs from the routed tree in a known way:
+# on the routed top of run R13 the register leaves arrived about 36 ps
+# earlier and the partition pins about 14 ps later than estimated here.
+# REOC_BALANCE_ALLOWANCE (ps, config.mk) is added to the target so
+# that the routed registers land on the partition's registers.
+set ::allowance [expr {[info exists ::env(REOC_BALANCE_ALLOWANCE)] ? $::env(REOC_BALANCE_ALLOWANCE) : 0.0}]
+puts [format "clock: routing allowance %.1f ps" $::allowance]
+
 proc reoc_clock::target {arrivals insertion} {
   set pins 0.0
   for {set carrier 0} {$carrier < 8} {incr carrier} {
     set pins [expr {$pins + [lindex [dict get $arrivals pin_$carrier] 0] / 8.0}]
   }
-  return [list $pins [expr {$pins + $insertion}]]
+  return [list $pins [expr {$pins + $insertion + $::allowance}]]
 }
 
 proc reoc_clock::apply {tap wanted} {
@@ -327,6 +335,7 @@ set arrivals [reoc_clock::measure]
 set counts [reoc_clock::delays]
 set channel [open $reports/clock_arrivals.txt w]
 puts $channel [format "partition insertion from the view %.1f ps" $insertion]
+puts $channel [format "routing allowance %.1f ps" $::allowance]
 puts $channel [format "%-8s %8s %8s %8s %8s %6s" tap "tap ps" "mean ps" "min ps" "max ps" delays]
 foreach tap $reoc_clock::taps {
   lassign $tap name side carrier tap_net x y driver leaf

@@ -83,6 +83,10 @@ export SKIP_REPORT_METRICS    = 1
 export PRE_CTS_TCL            = $(REOC_FLOW)/clock.tcl
 export POST_CTS_TCL           = $(REOC_FLOW)/clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# Added to the register leaves' target: the routed top of run R13 had
+# its registers 36 ps earlier and the partition pins 14 ps later than
+# the placement estimate that balanced them.
+export REOC_BALANCE_ALLOWANCE = 50
 export REOC_FLOW_SDC          = $(REOC_ROOT)/constraints/reoc_top.flow.sdc
 
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
@@ -107,9 +111,10 @@ export POST_GLOBAL_ROUTE_TCL = $(REOC_FLOW)/global_route_check.tcl
 export PRE_FINAL_REPORT_TCL = $(REOC_FLOW)/final_rc.tcl
 
 # The routed partition's hand-off brings its GDS, which goes into the
-# top's. The placed partition's views have none, and the top's GDS then
-# holds an empty reoc_part cell, which sign-off's DRC and LVS reject.
-REOC_PART_GDS = $(wildcard $(REOC_VIEWS)/reoc_part.gds)
+# top's whichever views the top's timing read (the final stage keys on
+# it). Without it the top's GDS holds an empty reoc_part cell, which
+# sign-off's DRC and LVS reject.
+REOC_PART_GDS = $(wildcard $(REOC_ROOT)/build/reoc_part/handoff/reoc_part.gds)
 export ADDITIONAL_GDS = $(REOC_PART_GDS)
 ifeq ($(REOC_PART_GDS),)
 export GDS_ALLOW_EMPTY = reoc_part

@@ -8,17 +8,24 @@
 TOP_VIEW_DIR   = $(or $(REOC_VIEWS),$(PART)/views)
 TOP_VIEW_FILES = $(addprefix $(TOP_VIEW_DIR)/,reoc_part.lef reoc_part_SS.lib reoc_part_TT.lib reoc_part_FF.lib)
 
+# From the ECO on, every stage reads the routed partition's hand-off,
+# whichever views the tree and the routes were built on.
+TOP_FINAL_VIEWS      = $(PART)/handoff
+TOP_FINAL_VIEW_FILES = $(addprefix $(TOP_FINAL_VIEWS)/,reoc_part.lef reoc_part_SS.lib reoc_part_TT.lib \
+                         reoc_part_FF.lib reoc_part.gds)
+
 TOP_CLOCK = flow/reoc_top/clock.tcl flow/reoc_top/clock_balance.tcl $(TOP_SDC) $(TOP_VIEW_FILES)
 TOP_ROUTE = flow/reoc_top/route.tcl flow/reoc_top/global_route_check.tcl
 TOP_FINAL = flow/reoc_top/final_rc.tcl
 TOP_CHECK = flow/lib/report_routed.tcl flow/reoc_top/report_clock.tcl constraints/reoc_top.flow.sdc
 TOP_VIEWS = flow/reoc_top/write_handoff.tcl constraints/reoc_top.func.sdc constraints/reoc_top.shift.sdc
 
-.PHONY: cts-top global-route-top route-top final-top report-route-top handoff-top
+.PHONY: cts-top global-route-top route-top eco-top final-top report-route-top handoff-top
 
 cts-top:          $(TOP)/cts.done
 global-route-top: $(TOP)/global_route.done
 route-top:        $(TOP)/route.done
+eco-top:          $(TOP)/eco.done
 final-top:        $(TOP)/final.done
 report-route-top: $(TOP)/report_route.done
 handoff-top:      $(TOP)/handoff.done
@@ -36,7 +43,13 @@ $(TOP)/global_route.key: $(TOP)/cts.key FORCE
 $(TOP)/route.key: $(TOP)/global_route.key FORCE
 	@$(KEY) $@ $<
 
-$(TOP)/final.key: $(TOP)/route.key FORCE
+# From the ECO on the stages read the routed partition's hand-off and
+# merge its GDS, so they wait for it.
+$(TOP)/eco.key: $(TOP)/route.key FORCE
+	@$(KEY) $@ $< flow/lib/eco_repair.tcl $(TOP_SDC) $(TOP_FINAL_VIEW_FILES) \
+	  "=$(ECO_TOP) $(ECO_TOP_HOLD_MARGIN) $(ECO_TOP_MARGIN)"
+
+$(TOP)/final.key: $(TOP)/eco.key FORCE
 	@$(KEY) $@ $< $(TOP_FINAL)
 
 $(TOP)/report_route.key: $(TOP)/final.key FORCE
@@ -72,8 +85,26 @@ $(TOP)/route.done: $(TOP)/global_route.done $(TOP)/route.key
 	cp $(TOP_RESULTS)/5_route.odb $(TOP)/route.odb
 	touch $@
 
-$(TOP)/final.done: $(TOP)/route.done $(TOP)/final.key
-	$(call orfs,reoc_top) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(DONT_USE)" \
+# Slew and hold repair on the routed top from extracted parasitics,
+# with every routed cell locked, so that only the changed nets and
+# those beside new cells are routed again. ECO_TOP=0 passes the
+# detailed route on unchanged.
+ECO_TOP             ?= 0
+ECO_TOP_HOLD_MARGIN ?= 5
+ECO_TOP_MARGIN      ?= 1.0
+
+$(TOP)/eco.done: $(TOP)/route.done $(TOP)/eco.key
+	cp $(TOP)/route.odb $(TOP_RESULTS)/5_route.odb
+	if [ "$(ECO_TOP)" = 1 ]; then \
+	  $(call orfs,reoc_top) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(DONT_USE)" \
+	    REOC_VIEWS=$(TOP_FINAL_VIEWS) run RUN_SCRIPT=$(ROOT)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    REOC_FLOW_SDC=$(ROOT)/constraints/reoc_top.flow.sdc \
+	    REOC_ECO_HOLD_MARGIN=$(ECO_TOP_HOLD_MARGIN) REOC_ECO_MARGIN=$(ECO_TOP_MARGIN); \
+	fi
+	touch $@
+
+$(TOP)/final.done: $(TOP)/eco.done $(TOP)/final.key
+	$(call orfs,reoc_top) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(DONT_USE)" REOC_VIEWS=$(TOP_FINAL_VIEWS) \
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cp $(TOP_RESULTS)/6_final.odb $(TOP)/routed.odb
 	touch $@
@@ -83,12 +114,12 @@ $(TOP)/final.done: $(TOP)/route.done $(TOP)/final.key
 # registers on partition paths from that corner's SPEF.
 $(TOP)/report_route.done: $(TOP)/final.done $(TOP)/report_route.key
 	for corner in SS TT FF; do \
-	  $(call orfs,reoc_top) run RUN_SCRIPT=$(ROOT)/flow/lib/report_routed.tcl \
+	  $(call orfs,reoc_top) REOC_VIEWS=$(TOP_FINAL_VIEWS) run RUN_SCRIPT=$(ROOT)/flow/lib/report_routed.tcl \
 	    RUN_LOG_NAME_STEM=report_route_$$corner REOC_DB=$(TOP)/routed.odb \
 	    REOC_SDC=constraints/reoc_top.flow.sdc REOC_CORNER=$$corner \
 	    REOC_SPEF=$(TOP)/routed_$$corner.spef REOC_REPORTS=$(TOP)/reports/route \
 	    REOC_DRC=$(TOP)/reports/asap7/reoc_top/base/5_route_drc.rpt; \
-	  $(call orfs,reoc_top) run RUN_SCRIPT=$(ROOT)/flow/reoc_top/report_clock.tcl \
+	  $(call orfs,reoc_top) REOC_VIEWS=$(TOP_FINAL_VIEWS) run RUN_SCRIPT=$(ROOT)/flow/reoc_top/report_clock.tcl \
 	    RUN_LOG_NAME_STEM=report_clock_$$corner REOC_DB=$(TOP)/routed.odb \
 	    REOC_SDC=constraints/reoc_top.flow.sdc REOC_CORNER=$$corner \
 	    REOC_SPEF=$(TOP)/routed_$$corner.spef REOC_REPORTS=$(TOP)/reports/route; \
@@ -101,7 +132,7 @@ $(TOP)/report_route.done: $(TOP)/final.done $(TOP)/report_route.key
 $(TOP)/handoff.done: $(TOP)/report_route.done $(TOP)/handoff.key
 	mkdir -p $(TOP)/handoff
 	for corner in SS TT FF; do \
-	  $(call orfs,reoc_top) run RUN_SCRIPT=$(ROOT)/flow/reoc_top/write_handoff.tcl \
+	  $(call orfs,reoc_top) REOC_VIEWS=$(TOP_FINAL_VIEWS) run RUN_SCRIPT=$(ROOT)/flow/reoc_top/write_handoff.tcl \
 	    RUN_LOG_NAME_STEM=handoff_$$corner REOC_DB=$(TOP)/routed.odb \
 	    REOC_SDC=constraints/reoc_top.func.sdc REOC_CORNER=$$corner \
 	    REOC_SPEF=$(TOP)/routed_$$corner.spef REOC_HANDOFF=$(TOP)/handoff; \

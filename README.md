@@ -78,10 +78,18 @@ hand-off views, then runs `signoff run` on each level and the own checks:
 scan shift and four-state simulations of the routed netlists, utilization,
 SLVT share, channel widths, clock insertion and skew, request latency,
 flat timing across the hierarchy, and the fault case of each. It takes
-hours and runs outside CI. Its steps are also targets of their own:
-`make route-part`, `make views-route-part` (hand-off views of the routed
-partition in `build/reoc_part/handoff`), `make measure`, `make flat-timing`,
-`make scan-part`, `make xcheck-part`, `make model-cases`.
+hours and runs outside CI. The partition is built to global route first.
+The top then builds its tree and routes on the partition's views of that
+stage (`make views-grt-part`, `build/reoc_part/views_grt`) while the
+partition is routed and signed off. From its ECO stage on, the top reads
+the routed partition's hand-off views (`build/reoc_part/handoff`) and
+merges its GDS, and the top's sign-off reads those views too.
+Its steps are also targets of their own: `make route-part`,
+`make views-route-part`, `make route-top REOC_VIEWS=build/reoc_part/views_grt`,
+`make handoff-top` (with the same `REOC_VIEWS`), `make measure`,
+`make flat-timing`, `make scan-part`, `make xcheck-part`, `make model-cases`,
+`make formal`. `ECO_TOP=1` runs the top's slew and hold repair on the
+routed database (`flow/lib/eco_repair.tcl`).
 `build/` holds every result and is not committed.
 
 ## Layout of the repository
