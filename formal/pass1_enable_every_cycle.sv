@@ -2,17 +2,10 @@
 // pass1_enable_every_cycle.sv  miter for pass1_enable loaded in every cycle
 // ----------------------------------------------------------------------
 
+`include "reoc_ports.svh"
+
 module pass1_enable_every_cycle (
-    input  wire        clk,
-    input  wire        rst_n,
-    input  wire        scan_en,
-    input  wire        req_slot_e2,
-    input  wire [9:0]  req_sfn_e2,
-    input  wire [6:0]  req_slot_num_e2,
-    input  wire        flag_active,
-    input  wire        flag_pending,
-    input  wire [63:0] read_data,
-    input  wire        cmp_done
+    `REOC_SEQUENCER_INPUTS
 );
 
     localparam LANES = 6;
@@ -26,140 +19,20 @@ module pass1_enable_every_cycle (
     // Original and mutant on the same inputs
     // ------------------------------------------------------------------
 
-    wire             gold_read_enable;
-    wire [7:0]       gold_read_address;
-    wire [LANES-1:0] gold_load_lane;
-    wire             gold_load_shadow;
-    wire [5:0]       gold_load_group;
-    wire             gold_context_copy;
-    wire [LANES-1:0] gold_lane_enable;
-    wire [13:0]      gold_symbol_select;
-    wire [25:0]      gold_word_select;
-    wire [2:0]       gold_phase_select;
-    wire             gold_seg_valid;
-    wire [3:0]       gold_seg_symbol;
-    wire [4:0]       gold_seg_word;
-    wire             gold_seg_pass;
-    wire             gold_seg_final;
-    wire             gold_cmp_start;
-    wire             gold_cmp_buffer;
-    wire [9:0]       gold_cmp_sfn;
-    wire [6:0]       gold_cmp_slot;
-    wire [8:0]       gold_cmp_n_prb;
-    wire             gold_cmp_abort;
-    wire             gold_grp_valid;
-    wire [3:0]       gold_grp_index;
-    wire             gold_evt_overrun;
-    wire             gold_compile_valid;
-    wire [9:0]       gold_compile_cycles;
+    `REOC_SEQUENCER_OUTPUTS(gold)
 
-    wire             mutant_read_enable;
-    wire [7:0]       mutant_read_address;
-    wire [LANES-1:0] mutant_load_lane;
-    wire             mutant_load_shadow;
-    wire [5:0]       mutant_load_group;
-    wire             mutant_context_copy;
-    wire [LANES-1:0] mutant_lane_enable;
-    wire [13:0]      mutant_symbol_select;
-    wire [25:0]      mutant_word_select;
-    wire [2:0]       mutant_phase_select;
-    wire             mutant_seg_valid;
-    wire [3:0]       mutant_seg_symbol;
-    wire [4:0]       mutant_seg_word;
-    wire             mutant_seg_pass;
-    wire             mutant_seg_final;
-    wire             mutant_cmp_start;
-    wire             mutant_cmp_buffer;
-    wire [9:0]       mutant_cmp_sfn;
-    wire [6:0]       mutant_cmp_slot;
-    wire [8:0]       mutant_cmp_n_prb;
-    wire             mutant_cmp_abort;
-    wire             mutant_grp_valid;
-    wire [3:0]       mutant_grp_index;
-    wire             mutant_evt_overrun;
-    wire             mutant_compile_valid;
-    wire [9:0]       mutant_compile_cycles;
+    `REOC_SEQUENCER_OUTPUTS(mutant)
 
     reoc_sequencer #(
         .LANES (LANES)
     ) u_gold (
-        .clk             (clk),
-        .rst_n           (rst_n),
-        .scan_en         (scan_en),
-        .req_slot_e2     (req_slot_e2),
-        .req_sfn_e2      (req_sfn_e2),
-        .req_slot_num_e2 (req_slot_num_e2),
-        .flag_active     (flag_active),
-        .flag_pending    (flag_pending),
-        .read_data       (read_data),
-        .cmp_done        (cmp_done),
-        .read_enable     (gold_read_enable),
-        .read_address    (gold_read_address),
-        .load_lane       (gold_load_lane),
-        .load_shadow     (gold_load_shadow),
-        .load_group      (gold_load_group),
-        .context_copy    (gold_context_copy),
-        .lane_enable     (gold_lane_enable),
-        .symbol_select   (gold_symbol_select),
-        .word_select     (gold_word_select),
-        .phase_select    (gold_phase_select),
-        .seg_valid       (gold_seg_valid),
-        .seg_symbol      (gold_seg_symbol),
-        .seg_word        (gold_seg_word),
-        .seg_pass        (gold_seg_pass),
-        .seg_final       (gold_seg_final),
-        .cmp_start       (gold_cmp_start),
-        .cmp_buffer      (gold_cmp_buffer),
-        .cmp_sfn         (gold_cmp_sfn),
-        .cmp_slot        (gold_cmp_slot),
-        .cmp_n_prb       (gold_cmp_n_prb),
-        .cmp_abort       (gold_cmp_abort),
-        .grp_valid       (gold_grp_valid),
-        .grp_index       (gold_grp_index),
-        .evt_overrun     (gold_evt_overrun),
-        .compile_valid   (gold_compile_valid),
-        .compile_cycles  (gold_compile_cycles)
+        `REOC_SEQUENCER_PORTS(gold)
     );
 
     reoc_sequencer_mutant #(
         .LANES (LANES)
     ) u_mutant (
-        .clk             (clk),
-        .rst_n           (rst_n),
-        .scan_en         (scan_en),
-        .req_slot_e2     (req_slot_e2),
-        .req_sfn_e2      (req_sfn_e2),
-        .req_slot_num_e2 (req_slot_num_e2),
-        .flag_active     (flag_active),
-        .flag_pending    (flag_pending),
-        .read_data       (read_data),
-        .cmp_done        (cmp_done),
-        .read_enable     (mutant_read_enable),
-        .read_address    (mutant_read_address),
-        .load_lane       (mutant_load_lane),
-        .load_shadow     (mutant_load_shadow),
-        .load_group      (mutant_load_group),
-        .context_copy    (mutant_context_copy),
-        .lane_enable     (mutant_lane_enable),
-        .symbol_select   (mutant_symbol_select),
-        .word_select     (mutant_word_select),
-        .phase_select    (mutant_phase_select),
-        .seg_valid       (mutant_seg_valid),
-        .seg_symbol      (mutant_seg_symbol),
-        .seg_word        (mutant_seg_word),
-        .seg_pass        (mutant_seg_pass),
-        .seg_final       (mutant_seg_final),
-        .cmp_start       (mutant_cmp_start),
-        .cmp_buffer      (mutant_cmp_buffer),
-        .cmp_sfn         (mutant_cmp_sfn),
-        .cmp_slot        (mutant_cmp_slot),
-        .cmp_n_prb       (mutant_cmp_n_prb),
-        .cmp_abort       (mutant_cmp_abort),
-        .grp_valid       (mutant_grp_valid),
-        .grp_index       (mutant_grp_index),
-        .evt_overrun     (mutant_evt_overrun),
-        .compile_valid   (mutant_compile_valid),
-        .compile_cycles  (mutant_compile_cycles)
+        `REOC_SEQUENCER_PORTS(mutant)
     );
 
     // ------------------------------------------------------------------

@@ -2,23 +2,10 @@
 // req_slot_e2_no_reset.sv  miter for req_slot_e2 without its reset
 // ----------------------------------------------------------------------
 
+`include "reoc_ports.svh"
+
 module req_slot_e2_no_reset (
-    input  wire        clk_core,
-    input  wire        rst_core_n,
-    input  wire        req_valid,
-    input  wire        req_slot,
-    input  wire [9:0]  req_sfn,
-    input  wire [6:0]  req_slot_num,
-    input  wire [3:0]  req_symbol,
-    input  wire [4:0]  req_word,
-    input  wire [1:0]  req_rm_sel,
-    input  wire [3:0]  req_start,
-    input  wire [3:0]  req_length,
-    input  wire        desc_valid,
-    input  wire        desc_first,
-    input  wire [63:0] desc_data,
-    input  wire        scan_en,
-    input  wire [3:0]  scan_in
+    `REOC_PART_INPUTS
 );
 
     localparam LANES = 6;
@@ -35,96 +22,20 @@ module req_slot_e2_no_reset (
     // The proof script cuts out the lanes and the SRAMs and gives the
     // mutant the original's lane segments and read data. Their inputs are
     // compared below, so that the cut stands for the real blocks.
-    wire         gold_desc_ready;
-    wire         gold_mask_valid;
-    wire [127:0] gold_mask_word;
-    wire [7:0]   gold_mask_count;
-    wire [2:0]   gold_stat_event;
-    wire [6:0]   gold_stat_flags;
-    wire         gold_stat_compile_valid;
-    wire [9:0]   gold_stat_compile_cycles;
-    wire         gold_stat_symbol_valid;
-    wire [3:0]   gold_stat_symbol_index;
-    wire [11:0]  gold_stat_symbol_count;
-    wire [3:0]   gold_scan_out;
+    `REOC_PART_OUTPUTS(gold)
 
-    wire         mutant_desc_ready;
-    wire         mutant_mask_valid;
-    wire [127:0] mutant_mask_word;
-    wire [7:0]   mutant_mask_count;
-    wire [2:0]   mutant_stat_event;
-    wire [6:0]   mutant_stat_flags;
-    wire         mutant_stat_compile_valid;
-    wire [9:0]   mutant_stat_compile_cycles;
-    wire         mutant_stat_symbol_valid;
-    wire [3:0]   mutant_stat_symbol_index;
-    wire [11:0]  mutant_stat_symbol_count;
-    wire [3:0]   mutant_scan_out;
+    `REOC_PART_OUTPUTS(mutant)
 
     reoc_part #(
         .LANES (LANES)
     ) u_gold (
-        .clk_core            (clk_core),
-        .rst_core_n          (rst_core_n),
-        .req_valid           (req_valid),
-        .req_slot            (req_slot),
-        .req_sfn             (req_sfn),
-        .req_slot_num        (req_slot_num),
-        .req_symbol          (req_symbol),
-        .req_word            (req_word),
-        .req_rm_sel          (req_rm_sel),
-        .req_start           (req_start),
-        .req_length          (req_length),
-        .desc_valid          (desc_valid),
-        .desc_first          (desc_first),
-        .desc_data           (desc_data),
-        .scan_en             (scan_en),
-        .scan_in             (scan_in),
-        .desc_ready          (gold_desc_ready),
-        .mask_valid          (gold_mask_valid),
-        .mask_word           (gold_mask_word),
-        .mask_count          (gold_mask_count),
-        .stat_event          (gold_stat_event),
-        .stat_flags          (gold_stat_flags),
-        .stat_compile_valid  (gold_stat_compile_valid),
-        .stat_compile_cycles (gold_stat_compile_cycles),
-        .stat_symbol_valid   (gold_stat_symbol_valid),
-        .stat_symbol_index   (gold_stat_symbol_index),
-        .stat_symbol_count   (gold_stat_symbol_count),
-        .scan_out            (gold_scan_out)
+        `REOC_PART_PORTS(gold)
     );
 
     reoc_part_mutant #(
         .LANES (LANES)
     ) u_mutant (
-        .clk_core            (clk_core),
-        .rst_core_n          (rst_core_n),
-        .req_valid           (req_valid),
-        .req_slot            (req_slot),
-        .req_sfn             (req_sfn),
-        .req_slot_num        (req_slot_num),
-        .req_symbol          (req_symbol),
-        .req_word            (req_word),
-        .req_rm_sel          (req_rm_sel),
-        .req_start           (req_start),
-        .req_length          (req_length),
-        .desc_valid          (desc_valid),
-        .desc_first          (desc_first),
-        .desc_data           (desc_data),
-        .scan_en             (scan_en),
-        .scan_in             (scan_in),
-        .desc_ready          (mutant_desc_ready),
-        .mask_valid          (mutant_mask_valid),
-        .mask_word           (mutant_mask_word),
-        .mask_count          (mutant_mask_count),
-        .stat_event          (mutant_stat_event),
-        .stat_flags          (mutant_stat_flags),
-        .stat_compile_valid  (mutant_stat_compile_valid),
-        .stat_compile_cycles (mutant_stat_compile_cycles),
-        .stat_symbol_valid   (mutant_stat_symbol_valid),
-        .stat_symbol_index   (mutant_stat_symbol_index),
-        .stat_symbol_count   (mutant_stat_symbol_count),
-        .scan_out            (mutant_scan_out)
+        `REOC_PART_PORTS(mutant)
     );
 
     // ------------------------------------------------------------------

@@ -128,9 +128,12 @@ without it.
 3.3 Proofs of equivalence
 -------------------------
 
-Four survivors cannot change an output, and each is shown so by a miter
+Six survivors cannot change an output, and each is shown so by a miter
 of the RTL against the mutant, proved by k-induction with SymbiYosys
-(``make formal``, in ``formal/``). Each mutant is a patch of one RTL file.
+(``make formal``, in ``formal/``). Each mutant is a patch of the RTL files
+that it changes, and every miter takes the port lists of the sequencer or
+the partition from one include, which ``formal/port_lists.py`` writes
+from the RTL headers at build time.
 The miter holds both copies on the same inputs from a zero start, with
 ``scan_en`` held low as sign-off holds the clock gates' test pin. The
 clock gates become clock enables (``formalff -declockgate``), so one
@@ -154,6 +157,10 @@ Proof (mutant)                         Compared                           Depth 
                                        selects, one lane's segment
 ``req_slot_e2_no_reset`` (part 98)     partition outputs, lane and SRAM   3      178
                                        inputs
+``word_last_six`` (part 4)             partition outputs, lane contexts,  2      1027
+                                       SRAM and segment inputs
+``m1_write_odd_word`` (part 92)        partition outputs, lane and SRAM   2      219
+                                       inputs, M1 at one address
 =====================================  =================================  =====  ======
 
 ``cmp_slot`` is compared only with ``cmp_start``, because the mask buffer
@@ -162,10 +169,38 @@ six, with its load select and enable left free. In ``req_slot_e2_no_reset``
 the lanes and the six SRAMs are cut out: the mutant reads the original's
 lane segments and read data, which are free, and the inputs of the cut
 blocks are proved equal (an SRAM's address and write data only while it
-is enabled). Each miter was also run once against a variant that does
-change an output (``pass1_enable`` inverted in bit 0, the second
+is enabled).
+
+The patches of part 4 and part 92 make the changes that the mutants
+report gives for the draws: bit 1 of the constant 4 in ``word_last``
+inverted, and ``write_stream`` stuck at 1 in M1's ``write_hit``. Both
+mutants show only over a whole compile, so their miters keep a count of
+the cycles since the strobe that started the running compile.
+The invariants give, against that count, the image reads of each copy,
+the word stream with its pipeline stages, and the buffer states. In
+``word_last_six`` one array for each descriptor bank serves both copies.
+Only the original's pins write it, and the mutant's write pins are proved
+equal. The lanes keep their contexts, and only their window and segment
+registers are cut. Every pass 1 context word and group copy equals its
+image word from three cycles after its read until the next strobe, in
+both copies, so the copies hold the same words before the context copy
+and before the buffer is ready. In ``m1_write_odd_word`` M1 is followed
+at one address, of free choice and held for the whole trace. A flag
+records whether the last write to that address was the same in both
+copies, and every read of M1 whose data is used needs the flag. The
+pass 0 write of the address sets it, and from then on the mutant's own
+writes reach only address 182.
+
+Each miter is also run against a variant that does change an output,
+kept in ``tests/cases/formal/`` (``make formal-faults``), and the run must
+end in a counterexample: ``pass1_enable`` inverted in bit 0, the second
 ``cmp_slot`` load without the inversion, ``symbol_select`` set at the
-strobe, ``req_valid_e2`` without reset), and each failed.
+strobe, ``req_valid_e2`` without reset, ``word_last`` at 3, and the
+writes to M1 one row high. The last two show only in a compile, which
+starts about 115 cycles after reset, so their runs follow a fixed image,
+commit and strobe (``formal/reoc_image_stimulus.sv``). A counterexample
+under those assumptions is one of the miter as proved. All six runs
+fail, the last two at steps 154 and 155 from reset.
 
 ::
 
@@ -179,19 +214,9 @@ Without its invariants the ``pass1_enable`` miter gave no answer after
 3.4 Open
 --------
 
-Four survivors are left. Two cannot be caught at the ports but are not
-yet proved, and two change only what the specification leaves open.
+Two survivors are left, and both change only what the specification
+leaves open. Part 4 and part 92 are proved (section 3.3).
 
-- Part 4, ``word_last`` at 6: the sequencer reads pattern words 6 and 7
-  after each bitmap, which loads nothing, and the group and pass 1 bitmap
-  loads come 12 and 24 cycles later. They end about 110 cycles after the
-  strobe, and the first reader of them is pass 1, at least 364 cycles
-  later. A proof has to model the descriptor bank as memory, because the
-  two copies read the same words at different times.
-- Part 92, M1 written whenever ``wr_word`` is odd: the extra writes go to
-  address 182, which nothing reads, or come before pass 0, which rewrites
-  every word of the buffer before any read. A proof has to follow the
-  contents of M1 through pass 0.
 - Part 16, ``readout_read`` without reset, and top 94, M0 read without a
   valid request: both change ``mask_word`` and ``mask_count`` only in
   cycles with ``mask_valid`` low, the first for a request cut by a core
@@ -210,8 +235,8 @@ as sign-off counts it, and the survivors with their outcome.
 Level, seed     all       control     survivors and outcome
 ==============  ========  ==========  ================================
 part, default   29 -> 29  19 -> 19    25 proved, 99 proved
-part, 2         29 -> 30  19 -> 19    28 caught, 92 open
-part, 3         28 -> 28  19 -> 19    4 open, 16 open, 98 proved
+part, 2         29 -> 30  19 -> 19    28 caught, 92 proved
+part, 3         28 -> 28  19 -> 19    4 proved, 16 open, 98 proved
 top, default    30 -> 30  20 -> 20    none
 top, 2          30 -> 30  19 -> 19    91 proved
 top, 3          30 -> 30  19 -> 19    94 open
@@ -222,8 +247,9 @@ gives up after about a minute. Every draw passes its bars (85% of all and
 70% of control).
 
 The twelve runs take 17.6 s together on a build of the bench, of which
-strobe_spacing takes 3.6 s (2.2 s before). The four proofs take about three
-minutes, run four at a time.
+strobe_spacing takes 3.6 s (2.2 s before). The six proofs and the six
+fault runs take 17 minutes, run four at a time, which is as long as
+``word_last_six`` takes alone.
 
 3.6 Coverage
 ------------

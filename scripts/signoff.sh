@@ -66,6 +66,7 @@ step measure_faults     make --no-print-directory measure-faults
 step flat_timing        make --no-print-directory flat-timing
 step flat_timing_fault  make --no-print-directory flat-timing-fault
 step formal             make --no-print-directory formal
+step formal_faults      make --no-print-directory formal-faults
 
 passed=$(grep -l pass "$LOGS"/*.status 2>/dev/null | wc -l)
 failed=$(grep -l fail "$LOGS"/*.status 2>/dev/null | wc -l)
