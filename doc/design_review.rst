@@ -87,8 +87,8 @@ The following table lists the findings.
      - Core area = (synthesized area x 1.1 x 1.2 + taps + macros) / 0.52. The
        first full pass sets the utilization expected at placement.
      - R1 (core of 23,210 um2 from 3,789.3 um2 synthesized) and R2 (50.0% at
-       placement, scan 14.6% of the synthesized area). Utilization on the
-       routed database, not yet run.
+       placement, scan 14.6% of the synthesized area). R14: 52.06% on the
+       routed database (``make measure-utilization``).
    * - DR-6
      - A commit swapped the descriptor banks and the readout's group bitmaps
        on the same strobe, but the compile runs one slot ahead. The slot after
@@ -149,8 +149,9 @@ The following table lists the findings.
      - The clearance applies to M5 straps and power vias only. M6 straps
        cross the pin edges unbroken.
      - R2 floorplan check (no M5 strap or supply via within 3 um of a pin
-       edge). Partition IR, routing with shorts at the pin edges, and DRC,
-       not yet run.
+       edge). R14: routed with no router marker, none at a pin edge, and
+       sign-off DRC passes; IR drop 1.44% on VDD and 1.50% on VSS against
+       0.8%, highest in the mask channels (open).
    * - DR-12
      - With 4 or 5 lanes, which the requirements accept, a twelve-pattern
        slot needs three passes and over 1,100 cycles against 799.
@@ -178,8 +179,9 @@ The following table lists the findings.
      - low
      - The SRAM wrappers gate both enables with ``scan_en``.
      - Scan shift simulation of the placed partition (four chains, SRAM
-       enables low throughout) and the SRAM wrapper RTL. Scan shift of the
-       top, not yet run.
+       enables low throughout) and the SRAM wrapper RTL. R15: scan shift of
+       the routed top with eight routed partitions (34 chains), SRAM enables
+       low throughout.
    * - DR-16
      - Holding ``scan_en`` by case analysis in the flow leaves shift paths
        through clock gates untimed there.
@@ -201,7 +203,9 @@ The following table lists the findings.
      - low
      - Such registers are clocked at the pin's arrival plus the partition's
        insertion delay.
-     - Top clock tree with balanced port registers, not yet run.
+     - R15: top registers balanced to the pins' arrival plus the
+       partition's insertion. Flat timing of R14 and R15 puts the worst
+       crossing pair 56.3 ps apart at SS against 30 (open).
    * - DR-19
      - The lanes hold 2 x ``LANES`` = 12 patterns, and what a thirteenth
        pattern does was not specified.
@@ -232,13 +236,15 @@ The following table lists the findings.
      - The SRAM instances are derated by 10%, and their slacks are reported
        as estimates.
      - R2 and R4, whose placement slacks on SRAM paths are marked as
-       estimates. Sign-off timing with parasitics, not yet run.
+       estimates. R14: sign-off timing with extracted parasitics, which marks
+       the SRAM paths as estimates.
    * - DR-23
      - The top IR run fed the mesh at single points rather than at the bump
        pads.
      - low
      - The top IR run feeds the M9 mesh at the bump pads.
-     - Top IR run, not yet run.
+     - R15: sign-off IR fed at the bump pads, 7.09% on VDD and 8.51% on
+       VSS against 2.2% (open).
    * - DR-24
      - A strobe at the slot's opening on air gave the last symbol the next
        slot's mask. The FFT of symbol 13 of slot k ends after slot k+1 opens,

@@ -33,6 +33,9 @@ R10    9e3068a  reoc_part  detail rte  +98.3   0         -16.5  0         0    5
 R11    9e3068a  reoc_part  hold ECO    --      --        --     --        --   --        r07_partition_route
 R12    94dde7b  reoc_part  detail rte  +115.0  0         +0.2   0         0    5,057     r09_repair_and_top_route
 R13    4c4ad8e  reoc_top   detail rte  -3.7    -20.4     -40.0  0         0    3,069     r09_repair_and_top_route
+R14    df00a88  reoc_part  detail rte  +104.9  0         -0.5   0         0    5,060     r10_rebuild_and_signoff
+R15    df00a88  reoc_top   detail rte  -29.0   -183.9    -18.8  0         0    3,079     r10_rebuild_and_signoff
+R16    df00a88  reoc_top   ECO         --      --        --     --        --   --        r10_rebuild_and_signoff
 =====  =======  =========  ==========  ======  ========  =====  ========  ===  ========  ===================
 
 (1) from a global route of the placed database, run as a probe.
@@ -41,13 +44,14 @@ R13    4c4ad8e  reoc_top   detail rte  -3.7    -20.4     -40.0  0         0    3
 2. Stage reached
 ================
 
-Both levels are routed with no router marker and have a GDS. The partition
-of run R10 has its hand-off views and a complete sign-off run (record
-r08_partition_signoff). Run R12 repaired its slew and hold misses through
-routing, without fill, GDS or sign-off yet. The top (R13) was routed on the
-R10 partition's views; its complete sign-off run and flat timing have not
-been run. Figures from R10 on rest on extracted parasitics; the SRAM paths
-rest on typical-only views and are estimates.
+Both levels are routed with no router marker, have a GDS and hand-off
+views, and have a complete sign-off run: the partition of run R14 and the
+top of run R15, built on the R14 partition (record
+r10_rebuild_and_signoff). Flat timing and the own checks ran on both.
+Both sign-off runs end OPEN or FAIL on the items listed in
+``signoff/pending``, of which IR drop at both levels needs a new grid.
+Figures from R10 on rest on extracted parasitics, and the SRAM paths rest
+on typical-only views and are estimates.
 
 3. RTL freeze
 =============
@@ -59,4 +63,5 @@ cells). At freeze the routed partition (R10) has 5,038.0 um2 of cell area
 with taps (4,920.5 um2 without) and 7,022.4 um2 of macros, in a die of
 249.534 x 93.96 um (23,446.2 um2) at 51.96% utilization; 52% exactly needs a
 die of 249.347 x 93.96 um (23,428.7 um2). The top die is 282.96 x 847.8 um
-(239,893 um2) with 11.88 um channels.
+(239,893 um2) with 11.88 um channels. Runs R14 on are built from the
+RTL of the freeze commit.

@@ -261,6 +261,26 @@ from   = ["rst_core_n", "presetn"]
 modes  = ["func"]
 reason = "asynchronous resets, each through its own reset synchronizer"
 
+# APB access to the clk_core registers: a four-phase request and
+# acknowledge, each through a two-stage synchronizer, with the access
+# and its result held on the far side for the whole handshake.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_slave.access_request", "u_core_regs.access_acknowledge"]
+reason = "request and acknowledge of the APB access handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_slave.access_write", "u_apb_slave.access_wdata", "u_apb_slave.access_address"]
+to     = ["u_core_regs.write_q", "u_core_regs.wdata_q", "u_core_regs.address_q"]
+reason = "held by the APB side from the request until the acknowledge falls; loaded at the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core_regs.access_error", "u_core_regs.access_rdata"]
+to     = ["u_apb_slave.pslverr_q", "u_apb_slave.prdata_q"]
+reason = "held by the clk_core side while the acknowledge is high; loaded at the synchronized acknowledge"
+
 # ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------

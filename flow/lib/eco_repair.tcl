@@ -41,24 +41,8 @@ reoc_report before
 # Repair with the routed cells locked
 # ----------------------------------------------------------------------
 
-# Only new and resized cells may move, so that every other wire stays
-# valid and the router reroutes only the nets that changed.
-proc reoc_state {block} {
-  set state [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set pins {}
-    foreach pin [$net getITerms] {
-      set inst [$pin getInst]
-      lappend pins [$inst getName]/[[$pin getMTerm] getName] {*}[$inst getLocation]
-    }
-    dict set state [$net getName] [lsort $pins]
-  }
-  return $state
-}
-
+# Only new and resized cells may move, so that the rest of the block
+# keeps its placement and its timing.
 set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 
@@ -69,26 +53,26 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-set before [reoc_state $block]
 
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 repair_design
+repair_timing -setup -setup_margin 0 -verbose
 repair_timing -hold -hold_margin $::env(REOC_ECO_HOLD_MARGIN) -verbose
 
 # A resized cell has to be free to move off its neighbours.
-set touched {}
+set touched 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend touched $inst
+    incr touched
     if {[$inst getPlacementStatus] eq "LOCKED"} {
       $inst setPlacementStatus PLACED
     }
   }
 }
-puts "eco: [llength $touched] new or resized cells"
+puts "eco: $touched new or resized cells"
 
 detailed_placement
 foreach inst [$block getInsts] {
@@ -97,83 +81,32 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement -verbose
-
-# ----------------------------------------------------------------------
-# Wires to route again
-# ----------------------------------------------------------------------
-
-# Nets whose pins changed or moved, and every net of a cell within the
-# margin of a new or resized one. The router stopped on untouched pins
-# beside new cells (DRT-1231) when only the changed nets were free.
-proc reoc_near {block touched margin} {
-  set margin [reoc_dbu $margin]
-  set boxes {}
-  foreach inst $touched {
-    set box [$inst getBBox]
-    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-                        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-  }
-  set nets {}
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    foreach area $boxes {
-      lassign $area x0 y0 x1 y1
-      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-        foreach pin [$inst getITerms] {
-          set net [$pin getNet]
-          if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set nets [$net getName] $net
-          }
-        }
-        break
-      }
-    }
-  }
-  return $nets
-}
-
-proc reoc_dbu {microns} {
-  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
-}
-
-proc reoc_free {nets} {
-  set count 0
-  dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr count
-    }
-  }
-  return $count
-}
-
-set after [reoc_state $block]
-set nets [dict create]
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial]} {
-    continue
-  }
-  if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
-    dict set nets $name $net
-  }
-}
-puts "eco: [dict size $nets] nets changed"
-set nets [dict merge $nets [reoc_near $block $touched $::env(REOC_ECO_MARGIN)]]
-puts "eco: [reoc_free $nets] wires removed from [dict size $nets] nets"
-
 global_route -end_incremental
+
+# ----------------------------------------------------------------------
+# Wires
+# ----------------------------------------------------------------------
+
+# The router routes every net that has guides, and the database keeps
+# the guides of every net, so it routed the unchanged nets again over
+# their own wires: 351,000 markers in the first pass of the top, and
+# 389,000 in the partition's with the guides of the unchanged nets
+# removed. Every signal wire is removed instead, and the whole block is
+# routed again on the guides.
+set removed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr removed
+  }
+}
+puts "eco: wires removed from $removed nets"
 
 # ----------------------------------------------------------------------
 # Routing and fill
 # ----------------------------------------------------------------------
 
-set route_args [list -output_drc $reports/5_route_eco_drc.rpt -droute_end_iter 64 -verbose 1]
-if {[catch {detailed_route {*}$route_args} message]} {
-  puts "eco: detailed route stopped ($message), freeing the wires within 3 um"
-  puts "eco: [reoc_free [reoc_near $block $touched 3.0]] more wires removed"
-  detailed_route {*}$route_args
-}
+detailed_route -output_drc $reports/5_route_eco_drc.rpt -droute_end_iter 64 -verbose 1
 if {![design_is_routed]} {
   error "eco: nets left unrouted"
 }

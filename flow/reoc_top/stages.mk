@@ -47,7 +47,7 @@ $(TOP)/route.key: $(TOP)/global_route.key FORCE
 # merge its GDS, so they wait for it.
 $(TOP)/eco.key: $(TOP)/route.key FORCE
 	@$(KEY) $@ $< flow/lib/eco_repair.tcl $(TOP_SDC) $(TOP_FINAL_VIEW_FILES) \
-	  "=$(ECO_TOP) $(ECO_TOP_HOLD_MARGIN) $(ECO_TOP_MARGIN)"
+	  "=$(ECO_TOP) $(ECO_TOP_HOLD_MARGIN)"
 
 $(TOP)/final.key: $(TOP)/eco.key FORCE
 	@$(KEY) $@ $< $(TOP_FINAL)
@@ -85,13 +85,12 @@ $(TOP)/route.done: $(TOP)/global_route.done $(TOP)/route.key
 	cp $(TOP_RESULTS)/5_route.odb $(TOP)/route.odb
 	touch $@
 
-# Slew and hold repair on the routed top from extracted parasitics,
-# with every routed cell locked, so that only the changed nets and
-# those beside new cells are routed again. ECO_TOP=0 passes the
-# detailed route on unchanged.
+# Slew, setup and hold repair on the routed top from extracted
+# parasitics, with every routed cell locked, then a detailed route of
+# the whole top on the updated guides. ECO_TOP=0 passes the detailed
+# route on unchanged.
 ECO_TOP             ?= 0
 ECO_TOP_HOLD_MARGIN ?= 5
-ECO_TOP_MARGIN      ?= 1.0
 
 $(TOP)/eco.done: $(TOP)/route.done $(TOP)/eco.key
 	cp $(TOP)/route.odb $(TOP_RESULTS)/5_route.odb
@@ -99,7 +98,7 @@ $(TOP)/eco.done: $(TOP)/route.done $(TOP)/eco.key
 	  $(call orfs,reoc_top) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(DONT_USE)" \
 	    REOC_VIEWS=$(TOP_FINAL_VIEWS) run RUN_SCRIPT=$(ROOT)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    REOC_FLOW_SDC=$(ROOT)/constraints/reoc_top.flow.sdc \
-	    REOC_ECO_HOLD_MARGIN=$(ECO_TOP_HOLD_MARGIN) REOC_ECO_MARGIN=$(ECO_TOP_MARGIN); \
+	    REOC_ECO_HOLD_MARGIN=$(ECO_TOP_HOLD_MARGIN); \
 	fi
 	touch $@
 

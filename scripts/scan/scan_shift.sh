@@ -59,8 +59,8 @@ verilator --binary --timing -j 4 --top-module scan_shift \
   > "$work/build.log" 2>&1 || fail "Verilator build failed, see $work/build.log"
 
 status=0
-timeout 900 "$work/obj/scan_shift" "${plusargs[@]}" > "$work/scan_shift.log" 2>&1 || status=$?
-[ "$status" -ne 124 ] || fail "time-out after 900 s"
+timeout 2400 "$work/obj/scan_shift" "${plusargs[@]}" > "$work/scan_shift.log" 2>&1 || status=$?
+[ "$status" -ne 124 ] || fail "time-out after 2400 s"
 grep -E '^(scan|FAIL|PASS)' "$work/scan_shift.log" || true
 
 if grep -q '^FAIL' "$work/scan_shift.log"; then

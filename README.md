@@ -34,22 +34,22 @@ Each figure names the run that produced it (runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Partition setup at SS | 943.3 ps, WNS >= 0 | +98.3 ps, extracted | R10 |
-| Partition hold at SS, TT, FF | >= 0 | +0.9, -6.3 and -16.5 ps (shift paths, 11 endpoints at FF); +16.5, +11.9 and +0.2 ps after repair at global route (flow SDC, no sign-off run) | R10, R12 |
-| Top setup at SS, hold at FF | >= 0 | -3.7 ps (8 endpoints), -40.0 ps (210 endpoints), on the R10 partition's views | R13 |
+| Partition setup at SS | 943.3 ps, WNS >= 0 | +104.9 ps, extracted; sign-off +104.9 ps | R14 |
+| Partition hold at SS, TT, FF | >= 0 | +17.4, +11.7 and -0.5 ps (flow SDC); sign-off -0.5 ps at FF on one SRAM write-data pin | R14 |
+| Top setup at SS, hold at FF | >= 0 | -29.0 ps (13 endpoints), -18.8 ps (756 endpoints), on the R14 partition's routed views | R15 |
 | Compile of a twelve-pattern slot | <= 799 cycles | 767 cycles (`bench_compile_cycles`) | bench |
-| Request to mask word | <= 9 cycles | 8 cycles (bench); 8 register stages in the routed netlists (`make measure-latency`) | bench, R10, R13 |
+| Request to mask word | <= 9 cycles | 8 cycles (bench); 8 register stages in the routed netlists (`make measure-latency`) | bench, R14, R15 |
 | Readout rate | >= 1.0 word per cycle per carrier | 1.000 (`bench_readout_words_per_cycle`) | bench |
-| Partition cells | about 27,000 | 23,260 synthesized, 27,775 routed | R10 |
-| Top cells (own) | about 12,000 | 18,195 routed, about 3,100 of them hold buffers | R13 |
-| Partition utilization | 52% (routed) | 51.96% (`make measure-utilization`) | R10 |
-| Partition outline | about 3:1 | 249.534 x 93.96 um, 23,446 um2 (2.66:1) | R10 |
-| Partition clock insertion | <= 250 ps | 216.4 ps at SS (`make measure-clock`) | R10 |
-| Skew on port paths | <= 30 ps | 23.3 ps over 273 port registers at SS; flat across the levels 104.4 ps (`make flat-timing`) | R10, R13 |
-| Top channels | <= 12 um | 11.88 um; top die 282.96 x 847.8 um | R13 |
-| Routing layers | partition M6, top M7 | partition to M6 and top to M7, 0 router markers each | R10, R13 |
-| SLVT share | <= 25% of cells | 3.47% of the partition's, 0.01% of the top's, 3.21% of the design's 240,401 cells | R10, R13 |
-| Static IR drop | 0.8% partition, 2.2% top | partition 1.43% VDD, 1.48% VSS | R10 |
+| Partition cells | about 27,000 | 25,189 synthesized, 27,860 routed | R14 |
+| Top cells (own) | about 12,000 | 18,310 routed, about 3,200 of them hold buffers | R15 |
+| Partition utilization | 52% (routed) | 52.06% (`make measure-utilization`) | R14 |
+| Partition outline | about 3:1 | 249.534 x 93.96 um, 23,446 um2 (2.66:1) | R14 |
+| Partition clock insertion | <= 250 ps | 218.2 ps at SS (`make measure-clock`) | R14 |
+| Skew on port paths | <= 30 ps | 23.4 ps over 273 port registers at SS; flat across the levels 56.3 ps at SS and 37.5 ps at FF (`make flat-timing`) | R14, R15 |
+| Top channels | <= 12 um | 11.88 um; top die 282.96 x 847.8 um | R15 |
+| Routing layers | partition M6, top M7 | partition to M6 and top to M7, 0 router markers each | R14, R15 |
+| SLVT share | <= 25% of cells | 3.48% of the partition's, 0.02% of the top's, 3.22% of the design's 241,190 cells | R14, R15 |
+| Static IR drop | 0.8% partition, 2.2% top | partition 1.44% VDD, 1.50% VSS; top 7.09% VDD, 8.51% VSS at the bumps | R14, R15 |
 
 ## Running
 
@@ -112,11 +112,15 @@ routed database (`flow/lib/eco_repair.tcl`).
 Closed: specification, RTL of both levels at full size (`LANES` = 6), the
 self-checking testbench (twelve runs, all passing), coverage (100% of lines
 and branches on both levels, in CI), constraints by mode, placement, clock
-trees, routing and GDS of both levels, the partition's hand-off views and
-its complete sign-off run (run R10).
+trees, routing and GDS of both levels, hand-off views of both, and a
+complete sign-off run of each (partition R14, top R15), with flat timing
+and the own checks on the routed databases.
 
-Open: the partition items in `signoff/pending` (hold on shift paths,
-test-enable slew, clock slew at TT, IR drop), the top's timing and its
-complete sign-off run, the crossing skew in flat timing, the hold ECO
-on a routed database (its first form did not converge, run R11), mutant
-survivors listed in runs/r05_bench_mutants.rst, and the change-order ECO.
+Open: the items in `signoff/pending`. IR drop misses at both levels and
+needs a new grid (denser M5 straps in the partition's mask channels,
+wider M8 and M9 straps over the top). The partition has small slew, hold
+and clock-slew misses, and the top misses setup and hold at the
+partition pins and the crossing skew target flat across the levels. The
+routed-database ECO of the top is in `flow/lib/eco_repair.tcl`
+(`ECO_TOP=1`). Mutant survivors are listed in runs/r05_bench_mutants.rst,
+and the change-order ECO is not written.
