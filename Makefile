@@ -148,7 +148,7 @@ $(PART)/route.key: $(PART)/global_route.key FORCE
 	@$(KEY) $@ $<
 
 $(PART)/eco.key: $(PART)/route.key FORCE
-	@$(KEY) $@ $< flow/reoc_part/eco_hold.tcl constraints/reoc_part.flow.sdc "=$(ECO_HOLD) $(ECO_HOLD_MARGIN)"
+	@$(KEY) $@ $< flow/lib/eco_repair.tcl constraints/reoc_part.flow.sdc "=$(ECO_HOLD) $(ECO_HOLD_MARGIN)"
 
 $(PART)/final.key: $(PART)/eco.key FORCE
 	@$(KEY) $@ $<
@@ -177,11 +177,11 @@ $(PART)/route.done: $(PART)/global_route.done $(PART)/route.key
 	cp $(PART_RESULTS)/5_route.odb $(PART)/drt.odb
 	touch $@
 
-# Hold on the routed database, from extracted parasitics, by a scripted
-# ECO that starts again from the detailed route each time. Its detailed
-# route rerouted every net instead of the changed ones and did not
-# converge (run R11), so it runs only with ECO_HOLD=1, and by default
-# the detailed route passes on unchanged.
+# Slew, setup and hold repair on the routed database from extracted
+# parasitics (flow/lib/eco_repair.tcl, as at the top), starting again
+# from the detailed route each time and routing the whole block again.
+# It runs only with ECO_HOLD=1, and by default the detailed route passes
+# on unchanged.
 ECO_HOLD        ?= 0
 ECO_HOLD_MARGIN ?= 6
 
@@ -190,8 +190,8 @@ $(PART)/eco.done: $(PART)/route.done $(PART)/eco.key
 	cp $(PART)/drt.odb $(PART_RESULTS)/5_route.odb
 	if [ "$(ECO_HOLD)" = 1 ]; then \
 	  $(call orfs,reoc_part) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(DONT_USE)" \
-	    run RUN_SCRIPT=$(ROOT)/flow/reoc_part/eco_hold.tcl \
-	    RUN_LOG_NAME_STEM=5_4_eco_hold REOC_FLOW_SDC=$(ROOT)/constraints/reoc_part.flow.sdc \
+	    run RUN_SCRIPT=$(ROOT)/flow/lib/eco_repair.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco REOC_FLOW_SDC=$(ROOT)/constraints/reoc_part.flow.sdc \
 	    REOC_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN); \
 	fi
 	touch $@
