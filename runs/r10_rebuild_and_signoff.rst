@@ -77,14 +77,16 @@ the routed hand-off views and extracted parasitics the top has setup
 -29.0 ps at SS and hold -23.6, -19.3 and -18.8 ps at SS, TT and FF.
 
 ``signoff run -D views=build/reoc_part/handoff`` on the routed top
-(``make handoff-top``) is the first complete run of the top. DRC, LVS,
-equivalence, gate-level simulation, structure, placement, grid, routing,
-antenna, power, clocks, constraints and mutants pass. Several of them
-failed only on the pending list's rows that called them not yet run,
-which are now removed. Crossings found the APB handshake's request,
-acknowledge and held data unlisted, and they are now listed, as a
-synchroniser and two qualified crossings. A run of the crossings check
-alone passes them. The open items are the following.
+(``make handoff-top``) is the first complete run of the top. It took 99
+minutes, most of them in DRC over 493 of the die's 2,465 windows
+(runs/excerpts/r15_reoc_top_signoff.txt). DRC, LVS, equivalence,
+gate-level simulation, structure, placement, grid, routing, antenna,
+power (436.8 mW), clocks, constraints and mutants pass. The run ended
+FAIL only because eleven of them failed on the pending list's rows that
+called them not yet run, which are now removed. Crossings found the APB
+handshake's request, acknowledge and held data unlisted. They are now
+listed, as a synchroniser and two qualified crossings, and a run of the
+crossings check alone passes them. The open items are the following.
 
 ===========  ==============================================================
 Check        Figure
@@ -125,9 +127,12 @@ against 104.4 ps in R13, so the allowance closed most of the gap, and
 the 30 ps target is still missed. ``make measure`` passes every figure
 (runs/excerpts/r15_measure.txt): utilization 52.06%, SLVT 3.22% of
 241,190 cells, channels 11.88 um, insertion 218.2 ps and 23.4 ps over
-273 port registers at SS, latency 8 stages. Each fault target failed as
-it should. The scan shift simulation of the routed partition passed with
-the new port timing checker.
+273 port registers at SS, latency 8 stages. The scan shift simulations
+of the routed partition and of the routed top (34 chains, 64,449 flops,
+48 SRAMs watched) pass with the new port timing checker, as do the
+four-state reset simulations of the RTL and both routed netlists. Each
+fault target (measure, flat timing, scan, four-state) failed as it
+should.
 
 5. R16: ECO with the routed wires kept
 ======================================
