@@ -152,4 +152,42 @@ on the guides.
 6. R17: ECO with the whole top routed again
 ===========================================
 
-(results to follow)
+``make eco-top ECO_TOP=1`` on the R15 top (commit ab98c09), then ``make
+handoff-top ECO_TOP=1``. On the extracted parasitics and the routed
+partition's views, ``repair_design`` inserted 42 buffers for slew and
+``repair_timing`` 1,634 hold buffers (it found no setup endpoint to
+repair), with every routed cell locked. The router then routed the whole
+top again on the updated guides and converged in 80 minutes at eight
+threads beside the top's DRC run (3,964, 511, 315, 10, 1, 0 markers).
+The top now has 19,980 cells and 79.88% utilization.
+
+=======================  ================  ================
+Figure (flow SDC)        R15               R17
+=======================  ================  ================
+setup WNS at SS, ps      -29.0             -12.6
+hold WNS at SS, ps       -23.6             +5.7
+hold WNS at TT, ps       -19.3             +4.2
+hold WNS at FF, ps       -18.8             +2.7
+router markers           0                 0
+=======================  ================  ================
+
+``signoff run`` of R17 with every group but DRC and the RTL groups
+(bench, mutants, coverage), which the ECO does not change, passed hold in
+both modes at every corner, gate-level simulation, equivalence,
+crossings, clocks, grid and power (runs/excerpts/r17_reoc_top_signoff.txt).
+Open are setup -12.6 ps at SS on 5 endpoints (the same address decode),
+slew on 13 pins at SS (worst ``scan_out[13]``, 476 ps), the LEF item and
+IR. Routing and LVS failed, which R15 had passed. The routing check found
+15,710 minimum-area and corner-spacing misses and no wire with a patch,
+and LVS three M2 shapes of the database missing from the GDS. The ECO
+script wrote the database after its own extraction, which drops the
+router's patches. It now writes the database first, and has not been run
+again. DRC of the R17 GDS was not run. R15 stays the top's complete
+sign-off run.
+
+Flat timing of R14 and R17 (runs/excerpts/r17_flat_timing.txt) gives
+setup +105.6 ps inside, -28.5 ps across the pins (1 endpoint) and -12.6
+ps on top paths at SS, and hold -0.5 ps inside, -6.8 ps across the pins
+(556 endpoints) and +2.7 ps on top paths at FF. The top's own view of the
+partition passes those crossing holds that flat timing misses by up to
+6.8 ps. The worst crossing pair is 56.8 ps apart at SS.

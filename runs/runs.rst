@@ -36,6 +36,7 @@ R13    4c4ad8e  reoc_top   detail rte  -3.7    -20.4     -40.0  0         0    3
 R14    df00a88  reoc_part  detail rte  +104.9  0         -0.5   0         0    5,060     r10_rebuild_and_signoff
 R15    df00a88  reoc_top   detail rte  -29.0   -183.9    -18.8  0         0    3,079     r10_rebuild_and_signoff
 R16    df00a88  reoc_top   ECO         --      --        --     --        --   --        r10_rebuild_and_signoff
+R17    ab98c09  reoc_top   ECO route   -12.6   -46.7     +2.7   0         0    3,201     r10_rebuild_and_signoff
 =====  =======  =========  ==========  ======  ========  =====  ========  ===  ========  ===================
 
 (1) from a global route of the placed database, run as a probe.
@@ -47,7 +48,9 @@ R16    df00a88  reoc_top   ECO         --      --        --     --        --   -
 Both levels are routed with no router marker, have a GDS and hand-off
 views, and have a complete sign-off run: the partition of run R14 and the
 top of run R15, built on the R14 partition (record
-r10_rebuild_and_signoff). Flat timing and the own checks ran on both.
+r10_rebuild_and_signoff). The top's ECO (R17) cleared hold but lost the
+router's patches, and its database is in the build folder until the
+next rebuild. Flat timing and the own checks ran on both.
 Both sign-off runs end OPEN or FAIL on the items listed in
 ``signoff/pending``, of which IR drop at both levels needs a new grid.
 Figures from R10 on rest on extracted parasitics, and the SRAM paths rest

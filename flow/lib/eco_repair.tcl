@@ -115,7 +115,10 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# Extraction drops the router's patches, so the database is written
+# first. Written after extraction (run R17), it had no patch, and the
+# routing check found 15,710 minimum-area and corner-spacing misses.
+write_db $::env(RESULTS_DIR)/5_route.odb
+
 reoc_extract $spef
 reoc_report after
-
-write_db $::env(RESULTS_DIR)/5_route.odb

@@ -36,7 +36,7 @@ Each figure names the run that produced it (runs/runs.rst).
 |---|---|---|---|
 | Partition setup at SS | 943.3 ps, WNS >= 0 | +104.9 ps, extracted; sign-off +104.9 ps | R14 |
 | Partition hold at SS, TT, FF | >= 0 | +17.4, +11.7 and -0.5 ps (flow SDC); sign-off -0.5 ps at FF on one SRAM write-data pin | R14 |
-| Top setup at SS, hold at FF | >= 0 | -29.0 ps (13 endpoints), -18.8 ps (756 endpoints), on the R14 partition's routed views | R15 |
+| Top setup at SS, hold at FF | >= 0 | -29.0 ps (13 endpoints), -18.8 ps (756 endpoints), on the R14 partition's routed views; after the routed ECO -12.6 ps (5 endpoints) and +2.7 ps, whose database lost the router's patches | R15, R17 |
 | Compile of a twelve-pattern slot | <= 799 cycles | 767 cycles (`bench_compile_cycles`) | bench |
 | Request to mask word | <= 9 cycles | 8 cycles (bench); 8 register stages in the routed netlists (`make measure-latency`) | bench, R14, R15 |
 | Readout rate | >= 1.0 word per cycle per carrier | 1.000 (`bench_readout_words_per_cycle`) | bench |
@@ -121,6 +121,8 @@ needs a new grid (denser M5 straps in the partition's mask channels,
 wider M8 and M9 straps over the top). The partition has small slew, hold
 and clock-slew misses, and the top misses setup and hold at the
 partition pins and the crossing skew target flat across the levels. The
-routed-database ECO of the top is in `flow/lib/eco_repair.tcl`
-(`ECO_TOP=1`). Mutant survivors are listed in runs/r05_bench_mutants.rst,
+routed-database ECO of the top (`flow/lib/eco_repair.tcl`, `ECO_TOP=1`)
+cleared hold in run R17, but wrote its database after extraction, which
+dropped the router's patches; the script now writes it first and has not
+been run again. Mutant survivors are listed in runs/r05_bench_mutants.rst,
 and the change-order ECO is not written.
