@@ -30,11 +30,10 @@ global placement    7.5 min      4.3 min
 clock tree          2.7 min      2.3 min
 global route        10.4 min     12.6 min
 detailed route      66 min       57 min
-router passes       11,353 /     3,951 / 514
-                    1,434 /      / 283 / 3 /
-                    1,013 / 41   0 markers
-                    / 3 / 3 / 0
 ==================  ===========  ===========
+
+The partition's router passes ended with 11,353, 1,434, 1,013, 41, 3, 3
+and 0 markers, and the top's with 3,951, 514, 283, 3 and 0.
 
 2. R14: partition
 =================
