@@ -28,6 +28,14 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
          NUM_CORES=$(NUM_CORES) $(ORFS_ARGS)
 results   = $(BUILD)/$(1)/results/asap7/$(1)/base
+
+# From the touch-up stage on, the regular-threshold flavour (R) joins the
+# two that synthesis and repair use, since the touch-up swaps hold
+# cells to it (flow/lib/touchup.tcl). The kit's flavours of a cell share
+# one layout, so only the Liberty, LEF and GDS lists grow.
+LATE_VT   = LVT SLVT RVT
+orfs_late = $(call orfs,$(1)) ASAP7_USE_VT="$(LATE_VT)"
+R_LEF     = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
 KEY       = $(ROOT)/flow/lib/stage_key.sh
 ASAP7_LEF = $(FLOW_HOME)/platforms/asap7/lef
 
@@ -153,7 +161,8 @@ $(PART)/eco.key: $(PART)/route.key FORCE
 	  "=$(ECO_HOLD) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_WIRES)"
 
 $(PART)/touchup.key: $(PART)/eco.key FORCE
-	@$(KEY) $@ $< flow/lib/touchup.tcl "=$(TOUCHUP_HOLD_MARGIN)"
+	@$(KEY) $@ $< flow/lib/touchup.tcl constraints/reoc_part.func.sdc constraints/reoc_part.shift.sdc \
+	  "=$(TOUCHUP_HOLD_MARGIN) $(TOUCHUP_SETUP_FLOOR) $(TOUCHUP_PHASES) $(LATE_VT)"
 
 $(PART)/final.key: $(PART)/touchup.key FORCE
 	@$(KEY) $@ $<
@@ -218,23 +227,41 @@ $(PART)/eco.done: $(PART)/route.done $(PART)/eco.key
 	cp $(PART_RESULTS)/5_route_eco.spef $(PART)/eco.spef
 	touch $@
 
-# Touch-up: hold repair with a small margin on the ECO's routed database,
-# with every other wire kept, for the few endpoints that the whole
-# reroute left short (R22: one SRAM input at -0.2 ps at FF).
-TOUCHUP_HOLD_MARGIN ?= 4
+# Touch-up: the few hold misses that the whole reroute leaves (R22: one
+# SRAM input at -0.2 ps at FF) are mended by threshold-voltage swaps,
+# with every cell in place and every wire kept (flow/lib/touchup.tcl),
+# one corner and one sign-off mode a session: slew at SS, hold at FF in
+# each mode with clock cells, then without, a hold report in each mode,
+# and setup at SS in each mode before the database is written. Adding
+# a buffer instead (R26) cost a reroute of scan_en and 14 markers.
+TOUCHUP_HOLD_MARGIN  ?= 3
+TOUCHUP_SETUP_FLOOR  ?= 20
+TOUCHUP_PHASES        = slew:func hold:func:1 hold:shift:1 hold:func hold:shift \
+                        check:func check:shift apply:func apply:shift:out
+
+# $(1) level, $(2) database, $(3) SPEF, $(4) swap list, $(5) database
+# out, $(6) more settings
+touchup_run = rm -f $(4); \
+  for step in $(TOUCHUP_PHASES); do \
+    phase=$${step%%:*}; rest=$${step\#*:}; mode=$${rest%%:*}; flag=$${rest\#$$mode}; \
+    clock=0; out=; \
+    case $$flag in :1) clock=1 ;; :out) out="REOC_OUT_DB=$(5)" ;; esac; \
+    $(call orfs_late,$(1)) $(6) run RUN_SCRIPT=$(ROOT)/flow/lib/touchup.tcl \
+      RUN_LOG_NAME_STEM=5_5_touchup_$${phase}_$$mode REOC_PHASE=$$phase \
+      REOC_SDC=constraints/$(1).$$mode.sdc REOC_DB=$(2) REOC_SPEF=$(3) REOC_SWAPS=$(4) \
+      REOC_CLOCK_SWAPS=$$clock REOC_VT_ORDER="SL L R" REOC_EXTRA_LEF=$(R_LEF) \
+      REOC_HOLD_MARGIN=$(TOUCHUP_HOLD_MARGIN) REOC_SETUP_FLOOR=$(TOUCHUP_SETUP_FLOOR) $$out || exit 1; \
+  done
 
 $(PART)/touchup.done: $(PART)/eco.done $(PART)/touchup.key
 	test -f $(PART)/eco.odb || cp $(PART_RESULTS)/5_route.odb $(PART)/eco.odb
 	test -f $(PART)/eco.spef || cp $(PART_RESULTS)/5_route_eco.spef $(PART)/eco.spef
-	cp $(PART)/eco.odb $(PART_RESULTS)/5_route.odb
-	$(call orfs,reoc_part) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(DONT_USE)" \
-	  run RUN_SCRIPT=$(ROOT)/flow/lib/touchup.tcl RUN_LOG_NAME_STEM=5_5_touchup \
-	  REOC_FLOW_SDC=$(ROOT)/constraints/reoc_part.flow.sdc REOC_SPEF=$(PART)/eco.spef \
-	  REOC_ECO_HOLD_MARGIN=$(TOUCHUP_HOLD_MARGIN)
+	$(call touchup_run,reoc_part,$(PART)/eco.odb,$(PART)/eco.spef,$(PART)/touchup_swaps.txt,$(PART_RESULTS)/5_route.odb)
+	grep -h '^touchup: \(hold before\|hold after\|check,\|apply,\)' $(PART)/logs/asap7/reoc_part/base/5_5_touchup_*.log
 	touch $@
 
 $(PART)/final.done: $(PART)/touchup.done $(PART)/final.key
-	$(call orfs,reoc_part) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(DONT_USE)" \
+	$(call orfs_late,reoc_part) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(DONT_USE)" \
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cp $(PART_RESULTS)/6_final.odb $(PART)/routed.odb
 	touch $@
@@ -243,7 +270,7 @@ $(PART)/final.done: $(PART)/touchup.done $(PART)/final.key
 # pin-edge markers and utilization of the routed database.
 $(PART)/report_route.done: $(PART)/final.done $(PART)/report_route.key
 	for corner in SS TT FF; do \
-	  $(call orfs,reoc_part) run RUN_SCRIPT=$(ROOT)/flow/lib/report_routed.tcl \
+	  $(call orfs_late,reoc_part) run RUN_SCRIPT=$(ROOT)/flow/lib/report_routed.tcl \
 	    RUN_LOG_NAME_STEM=report_route_$$corner REOC_DB=$(PART)/routed.odb \
 	    REOC_SDC=constraints/reoc_part.flow.sdc REOC_CORNER=$$corner \
 	    REOC_SPEF=$(PART)/routed_$$corner.spef REOC_REPORTS=$(PART)/reports/route \
@@ -270,7 +297,7 @@ $(PART)/views_grt.done: $(PART)/global_route.done flow/lib/write_views.tcl
 $(PART)/views_route.done: $(PART)/report_route.done $(PART)/views_route.key
 	mkdir -p $(PART)/handoff
 	for corner in SS TT FF; do \
-	  $(call orfs,reoc_part) run RUN_SCRIPT=$(ROOT)/flow/lib/write_views.tcl \
+	  $(call orfs_late,reoc_part) run RUN_SCRIPT=$(ROOT)/flow/lib/write_views.tcl \
 	    RUN_LOG_NAME_STEM=views_route_$$corner REOC_DB=$(PART)/routed.odb \
 	    REOC_SDC=constraints/reoc_part.flow.sdc REOC_CORNER=$$corner \
 	    REOC_SPEF=$(PART)/routed_$$corner.spef REOC_VIEWS=$(PART)/handoff; \

@@ -34,10 +34,11 @@ FLAT_UNANNOTATED_MAX := 10
 # Flat timing
 # ----------------------------------------------------------------------
 
-# The cell and SRAM libraries of each corner are the partition flow's.
+# The cell and SRAM libraries of each corner are the partition flow's
+# late stages' (LATE_VT, Makefile).
 flat_libs = $(shell $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile \
               DESIGN_CONFIG=$(FLAT_ROOT)/flow/reoc_part/config.mk WORK_HOME=$(FLAT)/orfs \
-              print-$(1) | sed 's/^$(1): //')
+              ASAP7_USE_VT="$(LATE_VT)" print-$(1) | sed 's/^$(1): //')
 
 # $(1) corner, $(2) the flow's list of its libraries
 flat_timing = mkdir -p $(FLAT_REPORTS) && cd $(FLAT_ROOT) && \

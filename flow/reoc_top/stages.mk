@@ -20,12 +20,13 @@ TOP_FINAL = flow/reoc_top/final_rc.tcl
 TOP_CHECK = flow/lib/report_routed.tcl flow/reoc_top/report_clock.tcl constraints/reoc_top.flow.sdc
 TOP_VIEWS = flow/reoc_top/write_handoff.tcl constraints/reoc_top.func.sdc constraints/reoc_top.shift.sdc
 
-.PHONY: cts-top global-route-top route-top eco-top final-top report-route-top handoff-top
+.PHONY: cts-top global-route-top route-top eco-top touchup-top final-top report-route-top handoff-top
 
 cts-top:          $(TOP)/cts.done
 global-route-top: $(TOP)/global_route.done
 route-top:        $(TOP)/route.done
 eco-top:          $(TOP)/eco.done
+touchup-top:      $(TOP)/touchup.done
 final-top:        $(TOP)/final.done
 report-route-top: $(TOP)/report_route.done
 handoff-top:      $(TOP)/handoff.done
@@ -49,7 +50,11 @@ $(TOP)/eco.key: $(TOP)/route.key FORCE
 	@$(KEY) $@ $< flow/lib/eco_repair.tcl $(TOP_SDC) $(TOP_FINAL_VIEW_FILES) \
 	  "=$(ECO_TOP) $(ECO_TOP_HOLD_MARGIN)"
 
-$(TOP)/final.key: $(TOP)/eco.key FORCE
+$(TOP)/touchup.key: $(TOP)/eco.key FORCE
+	@$(KEY) $@ $< flow/lib/touchup.tcl constraints/reoc_top.func.sdc constraints/reoc_top.shift.sdc \
+	  "=$(TOUCHUP_HOLD_MARGIN) $(TOUCHUP_SETUP_FLOOR) $(TOUCHUP_PHASES) $(LATE_VT)"
+
+$(TOP)/final.key: $(TOP)/touchup.key FORCE
 	@$(KEY) $@ $< $(TOP_FINAL)
 
 $(TOP)/report_route.key: $(TOP)/final.key FORCE
@@ -102,8 +107,20 @@ $(TOP)/eco.done: $(TOP)/route.done $(TOP)/eco.key
 	fi
 	touch $@
 
-$(TOP)/final.done: $(TOP)/eco.done $(TOP)/final.key
-	$(call orfs,reoc_top) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(DONT_USE)" REOC_VIEWS=$(TOP_FINAL_VIEWS) \
+# Threshold-voltage touch-up as in the partition (Makefile), on the
+# top's own extraction, which is written to a file and read in each
+# phase so that the database never passes through an extraction.
+$(TOP)/touchup.done: $(TOP)/eco.done $(TOP)/touchup.key
+	cp $(TOP_RESULTS)/5_route.odb $(TOP)/eco.odb
+	$(call orfs_late,reoc_top) REOC_VIEWS=$(TOP_FINAL_VIEWS) run RUN_SCRIPT=$(ROOT)/flow/lib/touchup.tcl \
+	  RUN_LOG_NAME_STEM=5_5_touchup_extract REOC_PHASE=extract REOC_DB=$(TOP)/eco.odb \
+	  REOC_SPEF=$(TOP)/eco.spef REOC_SWAPS=$(TOP)/touchup_swaps.txt
+	$(call touchup_run,reoc_top,$(TOP)/eco.odb,$(TOP)/eco.spef,$(TOP)/touchup_swaps.txt,$(TOP_RESULTS)/5_route.odb,REOC_VIEWS=$(TOP_FINAL_VIEWS))
+	grep -h '^touchup: \(hold before\|hold after\|check,\|apply,\)' $(TOP)/logs/asap7/reoc_top/base/5_5_touchup_*.log
+	touch $@
+
+$(TOP)/final.done: $(TOP)/touchup.done $(TOP)/final.key
+	$(call orfs_late,reoc_top) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(DONT_USE)" REOC_VIEWS=$(TOP_FINAL_VIEWS) \
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cp $(TOP_RESULTS)/6_final.odb $(TOP)/routed.odb
 	touch $@
@@ -113,12 +130,12 @@ $(TOP)/final.done: $(TOP)/eco.done $(TOP)/final.key
 # registers on partition paths from that corner's SPEF.
 $(TOP)/report_route.done: $(TOP)/final.done $(TOP)/report_route.key
 	for corner in SS TT FF; do \
-	  $(call orfs,reoc_top) REOC_VIEWS=$(TOP_FINAL_VIEWS) run RUN_SCRIPT=$(ROOT)/flow/lib/report_routed.tcl \
+	  $(call orfs_late,reoc_top) REOC_VIEWS=$(TOP_FINAL_VIEWS) run RUN_SCRIPT=$(ROOT)/flow/lib/report_routed.tcl \
 	    RUN_LOG_NAME_STEM=report_route_$$corner REOC_DB=$(TOP)/routed.odb \
 	    REOC_SDC=constraints/reoc_top.flow.sdc REOC_CORNER=$$corner \
 	    REOC_SPEF=$(TOP)/routed_$$corner.spef REOC_REPORTS=$(TOP)/reports/route \
 	    REOC_DRC=$(TOP)/reports/asap7/reoc_top/base/5_route_drc.rpt; \
-	  $(call orfs,reoc_top) REOC_VIEWS=$(TOP_FINAL_VIEWS) run RUN_SCRIPT=$(ROOT)/flow/reoc_top/report_clock.tcl \
+	  $(call orfs_late,reoc_top) REOC_VIEWS=$(TOP_FINAL_VIEWS) run RUN_SCRIPT=$(ROOT)/flow/reoc_top/report_clock.tcl \
 	    RUN_LOG_NAME_STEM=report_clock_$$corner REOC_DB=$(TOP)/routed.odb \
 	    REOC_SDC=constraints/reoc_top.flow.sdc REOC_CORNER=$$corner \
 	    REOC_SPEF=$(TOP)/routed_$$corner.spef REOC_REPORTS=$(TOP)/reports/route; \
@@ -131,7 +148,7 @@ $(TOP)/report_route.done: $(TOP)/final.done $(TOP)/report_route.key
 $(TOP)/handoff.done: $(TOP)/report_route.done $(TOP)/handoff.key
 	mkdir -p $(TOP)/handoff
 	for corner in SS TT FF; do \
-	  $(call orfs,reoc_top) REOC_VIEWS=$(TOP_FINAL_VIEWS) run RUN_SCRIPT=$(ROOT)/flow/reoc_top/write_handoff.tcl \
+	  $(call orfs_late,reoc_top) REOC_VIEWS=$(TOP_FINAL_VIEWS) run RUN_SCRIPT=$(ROOT)/flow/reoc_top/write_handoff.tcl \
 	    RUN_LOG_NAME_STEM=handoff_$$corner REOC_DB=$(TOP)/routed.odb \
 	    REOC_SDC=constraints/reoc_top.func.sdc REOC_CORNER=$$corner \
 	    REOC_SPEF=$(TOP)/routed_$$corner.spef REOC_HANDOFF=$(TOP)/handoff; \
