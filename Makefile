@@ -247,7 +247,7 @@ touchup_run = rm -f $(4); \
     clock=0; out=; \
     case $$flag in :1) clock=1 ;; :out) out="REOC_OUT_DB=$(5)" ;; esac; \
     $(call orfs_late,$(1)) $(6) run RUN_SCRIPT=$(ROOT)/flow/lib/touchup.tcl \
-      RUN_LOG_NAME_STEM=5_5_touchup_$${phase}_$$mode REOC_PHASE=$$phase \
+      RUN_LOG_NAME_STEM=5_5_touchup_$${phase}_$$mode$${clock/0/} REOC_PHASE=$$phase \
       REOC_SDC=constraints/$(1).$$mode.sdc REOC_DB=$(2) REOC_SPEF=$(3) REOC_SWAPS=$(4) \
       REOC_CLOCK_SWAPS=$$clock REOC_VT_ORDER="SL L R" REOC_EXTRA_LEF=$(R_LEF) \
       REOC_HOLD_MARGIN=$(TOUCHUP_HOLD_MARGIN) REOC_SETUP_FLOOR=$(TOUCHUP_SETUP_FLOOR) $$out || exit 1; \

@@ -15,7 +15,7 @@ ECO_OUT    = $(ECO_DIR)/reoc_part_eco
 ECO_GDS_RESULTS = $(ECO_DIR)/orfs/results/asap7/reoc_part/eco
 eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(ROOT)/$(PART_CONFIG) WORK_HOME=$(ECO_DIR)/orfs FLOW_VARIANT=eco \
-             NUM_CORES=$(ECO_CORES)
+             NUM_CORES=$(ECO_CORES) ASAP7_USE_VT="$(LATE_VT)"
 
 .PHONY: revb-eco revb-eco-count-fault revb-eco-equiv
 

@@ -18,14 +18,15 @@ file mkdir [file dirname $eco_out]
 # ----------------------------------------------------------------------
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach lef {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x64 fakeram_256x128} {
+# The base's touch-up brings regular-flavour (R) cells.
+foreach lef {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a asap7sc7p5t_28_R_1x_220121a fakeram_256x64 fakeram_256x128} {
   read_lef $platform/lef/$lef.lef
 }
 
 # Setup at SS and hold at FF, as the flow's own repair sees them
 define_corners slow fast
 foreach {corner tag} {slow SS fast FF} {
-  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,SLVT}_${tag}_nldm_*]] {
+  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,SLVT,RVT}_${tag}_nldm_*]] {
     read_liberty -corner $corner $lib
   }
   foreach macro {fakeram_256x64 fakeram_256x128} {

@@ -11,7 +11,7 @@ set corner   $::env(REOC_CORNER)
 set reports  $::env(REOC_ECO_REPORTS)
 file mkdir $reports
 
-foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,SLVT}_${corner}_nldm_*]] {
+foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,SLVT,RVT}_${corner}_nldm_*]] {
   read_liberty $lib
 }
 foreach macro {fakeram_256x64 fakeram_256x128} {

@@ -15,6 +15,8 @@ PYTHON_EXE ?= python3
 revb_orfs = cd $(REVB_TREE) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               DESIGN_CONFIG=$(REVB_TREE)/flow/$(1)/config.mk WORK_HOME=$(REVB)/$(1) \
               NUM_CORES=$(REVB_CORES) $(ORFS_ARGS)
+# the stages on routed databases, which hold the touch-up's R cells
+revb_orfs_late = $(call revb_orfs,$(1)) ASAP7_USE_VT="$(LATE_VT)"
 
 .PHONY: revb-tree revb-bench revb-bench-part revb-bench-top revb-synth-part revb-views-part \
         revb-views-top revb-signoff-part revb-signoff-top handoff handoff-reva handoff-revb
@@ -120,12 +122,12 @@ $(REVB_PART)/views.done: $(REVB_PART)/views.key
 	rm -rf $(REVB_PART)/handoff $(REVB_PART)/reports/route
 	mkdir -p $(REVB_PART)/handoff
 	for corner in SS TT FF; do \
-	  $(call revb_orfs,reoc_part) run RUN_SCRIPT=$(REVB_TREE)/flow/lib/report_routed.tcl \
+	  $(call revb_orfs_late,reoc_part) run RUN_SCRIPT=$(REVB_TREE)/flow/lib/report_routed.tcl \
 	    RUN_LOG_NAME_STEM=report_route_$$corner REOC_DB=$(REVB_ECO)/reoc_part_eco.odb \
 	    REOC_SDC=constraints/reoc_part.flow.sdc REOC_CORNER=$$corner \
 	    REOC_SPEF=$(REVB_PART)/handoff/reoc_part_$$corner.spef REOC_REPORTS=$(REVB_PART)/reports/route \
 	    REOC_DRC=$(REVB_ECO)/reoc_part_eco_drc.rpt; \
-	  $(call revb_orfs,reoc_part) run RUN_SCRIPT=$(REVB_TREE)/flow/lib/write_views.tcl \
+	  $(call revb_orfs_late,reoc_part) run RUN_SCRIPT=$(REVB_TREE)/flow/lib/write_views.tcl \
 	    RUN_LOG_NAME_STEM=views_route_$$corner REOC_DB=$(REVB_ECO)/reoc_part_eco.odb \
 	    REOC_SDC=constraints/reoc_part.flow.sdc REOC_CORNER=$$corner \
 	    REOC_SPEF=$(REVB_PART)/handoff/reoc_part_$$corner.spef REOC_VIEWS=$(REVB_PART)/handoff; \
@@ -191,7 +193,7 @@ $(REVB_TOP)/views.done: $(REVB_TOP)/views.key
 	$(PYTHON_EXE) -c "$$REVB_MERGE_GDS" $(TOP_RESULTS)/6_final.gds \
 	  $(REVB_PART)/handoff/reoc_part.gds $(REVB_TOP)/handoff/reoc_top.gds
 	for corner in SS TT FF; do \
-	  $(call revb_orfs,reoc_top) REOC_VIEWS=$(REVB_PART)/handoff \
+	  $(call revb_orfs_late,reoc_top) REOC_VIEWS=$(REVB_PART)/handoff \
 	    run RUN_SCRIPT=$(REVB_TREE)/flow/reoc_top/write_handoff.tcl \
 	    RUN_LOG_NAME_STEM=handoff_$$corner REOC_DB=$(TOP_RESULTS)/6_final.odb \
 	    REOC_SDC=constraints/reoc_top.func.sdc REOC_CORNER=$$corner \

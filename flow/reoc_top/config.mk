@@ -63,11 +63,14 @@ export MIN_CLK_ROUTING_LAYER = M4
 # ----------------------------------------------------------------------
 
 export PLACE_DENSITY          = 0.60
-# Repair aims 35% under the 320 ps slew limit: repair buffers in the
+# Repair aims 25% under the 320 ps slew limit: repair buffers in the
 # west column came out up to 31% over their placement estimate once
-# routed (R20, 419 ps on 164 um of wire), and with 25% three nets still
-# reached 357, 354 and 340 ps (R24), up to 49% over the aim.
-export SLEW_MARGIN            = 35
+# routed (R20, 419 ps on 164 um of wire). With 25% three nets still
+# reached 357, 354 and 340 ps (R24), which the routed-database ECO
+# repairs (ECO_TOP, stages.mk). A margin of 35% (R28, first attempt) put
+# a chain of long-wire repeaters across partition 6, whose one net
+# overflowed global routing in a column under an M7 strap pair.
+export SLEW_MARGIN            = 25
 export CAP_MARGIN             = 20
 export GPL_TIMING_DRIVEN      = 1
 # Routability mode spent 15 minutes on the pin density at the partition

@@ -12,17 +12,18 @@ distributor.
 
 ![routed partition](runs/img/reoc_part_routed.png)
 
-The design is **not signed off**. The partition's sign-off run on run R22
-(commit 07a7a91) passes every group but slack, which misses by 0.2 ps at
-FF on one SRAM input: IR drop fell to 0.52% on VDD and 0.54% on VSS,
-clock-pin slew to 52.3 ps, and no pin is over the slew limit. A touch-up
-stage (R26) repaired that endpoint to +4.3 ps but left 14 route markers,
-so R22 stays the partition of record. The top (R24), with a new mesh
-(M8 filled, M7 in pairs over the partitions' middle), passes IR at 0.98%
-and 1.62%, setup, clocks, LVS and routing in sign-off, and misses hold by
-6.4 ps at FF on 51 scan links of its register file and slew on 3 pins.
-Flat timing meets setup, and misses the crossing skew target (83.7 ps at
-SS). Every open item stands in `signoff/pending` with its figure.
+The partition `reoc_part` is **signed off**: `signoff run` on run R27
+(commit a0faf65) gives SIGNOFF PASS, with setup +86.5 ps at SS, hold +4.3
+ps at FF, IR drop 0.54% and clock-pin slew 52.3 ps. Its last hold miss
+(0.2 ps at FF on one SRAM input in R22) was mended by a touch-up stage that
+swaps ten cells to the regular-threshold flavour, which shares their
+layout, so that no cell moves and no wire changes. The top is **not signed
+off**: it is being rebuilt on the R27 views (R28), with the same touch-up
+and a routed-database ECO for its slew misses. Its last run (R24) passed
+IR at 0.98% and 1.62%, setup, clocks, LVS and routing in sign-off, and
+missed hold by 6.4 ps at FF on 51 scan links and slew on 3 pins. Flat
+timing met setup and missed the crossing skew target (83.7 ps at SS).
+Every open item stands in `signoff/pending` with its figure.
 
 RTL is frozen at commit c868e05, which differs from the RTL of runs R7 to
 R12 (commit 1c3071c) only in the order of two declarations, proved
@@ -35,22 +36,22 @@ Each figure names the run that produced it (runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Partition setup at SS | 943.3 ps, WNS >= 0 | +86.5 ps, sign-off | R22 |
-| Partition hold at SS, TT, FF | >= 0 | sign-off: -0.2 ps at FF on one SRAM input, passes at SS and TT; +4.3 ps after the touch-up, which left 14 route markers | R22, R26 |
+| Partition setup at SS | 943.3 ps, WNS >= 0 | +86.5 ps, sign-off (SIGNOFF PASS) | R27 |
+| Partition hold at SS, TT, FF | >= 0 | sign-off: +16.9, +10.1 and +4.3 ps in both modes after the threshold-voltage touch-up (-0.2 ps at FF in R22) | R27 |
 | Top setup at SS, hold at FF | >= 0 | setup passes in sign-off; hold -6.4 ps at FF on 51 scan links in the register file (the scan-in paths into the partitions pass) | R24 |
 | Compile of a twelve-pattern slot | <= 799 cycles | 767 cycles (`bench_compile_cycles`) | bench |
 | Request to mask word | <= 9 cycles | 8 cycles (bench); 8 register stages in the routed netlists (`make measure`) | bench, R18, R20 |
 | Readout rate | >= 1.0 word per cycle per carrier | 1.000 (`bench_readout_words_per_cycle`) | bench |
-| Partition cells | about 27,000 | 25,189 synthesized, 29,130 routed | R22 |
+| Partition cells | about 27,000 | 25,189 synthesized, 29,130 routed | R27 |
 | Top cells (own) | about 12,000 | 19,974 routed, about 4,700 of them hold buffers | R24 |
-| Partition utilization | 52% (routed) | 52.45% (flow report) | R22 |
+| Partition utilization | 52% (routed) | 52.45% (sign-off) | R27 |
 | Partition outline | about 3:1 | 249.534 x 93.96 um, 23,446 um2 (2.66:1); a 3:1 trial lost 70 ps of setup | R18, R19 |
 | Partition clock insertion | <= 250 ps | 243.1 ps to the latest register in the SS view; `make measure` not run on R22 (241.0 ps on R18) | R22, R18 |
 | Skew on port paths | <= 30 ps | 47.8 ps over 276 port registers at SS (42.1 ps in R21, 59.8 ps in R18); flat across the levels 56.7 ps at SS and 72.6 ps at FF | R22, R20 |
 | Top channels | <= 12 um | 11.88 um; top die 282.96 x 847.8 um | R24 |
 | Routing layers | partition M6, top M7 | partition to M6 and top to M7, 0 router markers each | R22, R24 |
 | SLVT share | <= 25% of cells | 3.2% of the partition's cells (flow report) | R22 |
-| Static IR drop | 0.8% partition, 2.2% top | partition 0.52% VDD, 0.54% VSS (sign-off); top floorplan estimate 0.97% VDD, 1.61% VSS | R22, R24 |
+| Static IR drop | 0.8% partition, 2.2% top | partition 0.54% on the worst rail (sign-off); top 0.98% VDD, 1.62% VSS (sign-off) | R27, R24 |
 
 ## Running
 
