@@ -868,6 +868,12 @@ for repair on critical paths, up to 25% of the cells of each level, to limit
 standby leakage. RVT may replace LVT to recover leakage where slack allows.
 After placement the partition has no SLVT cell (R2) and the top one (R4).
 
+On the routed database the touch-up stage mends the last hold misses by
+moving cells to a slower flavour (SL to L to R), since the flavours of a
+cell share one layout and differ only in their threshold-voltage layers:
+no cell moves and no wire changes. The R27 partition holds ten RVT cells
+from it (3.2% of its cells are SLVT).
+
 10. Change order
 ================
 

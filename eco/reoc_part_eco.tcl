@@ -601,11 +601,15 @@ check_antennas -report_file ${eco_out}_antennas.rpt
 # ----------------------------------------------------------------------
 
 # The platform's fill list, in its order, gives every untouched gap the
-# fill it had, cell for cell and name for name.
+# fill it had, cell for cell and name for name. The regular flavour's
+# fill comes last, for the gaps beside the touch-up's R cells: without it
+# the placer stopped with DPL-0050 (no fillers for RVTN, run R29).
 filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
                   DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL
                   FILLER_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL
-                  DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL}
+                  DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+                  DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R
+                  DECAPx10_ASAP7_75t_R}
 global_connect
 check_placement
 

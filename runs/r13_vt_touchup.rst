@@ -132,3 +132,57 @@ placed cells               29,130            29,130
 utilization (%)            52.45             52.45
 power (mW)                 --                53.1 (41.3 in the SRAMs)
 =========================  ================  ================
+
+4. Top, R28
+===========
+
+The top was built again from its synthesis on the R27 hand-off views
+(``make handoff-top REOC_VIEWS=build/reoc_part/handoff``), since the
+views' Liberty and LEF changed with the touch-up's cells.
+
+First attempt, slew margin 35%. R24's three slew misses are wire-bound:
+the touch-up's swap of their drivers to SL gave 357 to 342, 354 to 351 and
+340 to 336 ps, so placement repair was to aim lower. Global routing then
+failed (GRT-0116) with 164 gcells of overflow, all on one net,
+``net5762``, between two long-wire repeaters (``wire5763`` in the channel
+south of partition 6 at (117.8, 640.4) um, ``wire5762`` in the channel
+north of it at (166.8, 736.3) um). Its vertical run crossed partition 6
+at x = 125.4 um, where the partition blocks M1 to M6 and an M7 strap
+pair leaves no vertical track (capacity 0 in every gcell of the column).
+The margin went back to 25%, and the slew misses went to the
+routed-database ECO instead (``ECO_TOP = 1``, slew margin 10%).
+
+Second attempt, ECO with the wires of unchanged nets kept. The routed top
+came out of detailed routing with 0 markers. The ECO found six pins over
+320 ps in the flow's view (worst ``place5319/A`` at 367.9 ps), inserted 14
+buffers on 19 nets for slew and 293 hold buffers, and took the wires off
+2,059 nets (1,448 of them beside new cells). The detailed router then
+reported ``checkConnectivity break, net apb_pwdata[18]`` and a run of
+``bp.y() >= ep.y()`` errors on kept wires, and crashed (signal 11). The
+top's ECO now routes every signal wire again, as the partition's does
+(``ECO_TOP_WIRES = all``).
+
+Third attempt, the ECO routing every signal wire again (``ECO_TOP_WIRES =
+all``, 22,017 nets): 0 markers after the detailed route, and in the
+flow's view (both corners loaded) setup +6.3 ps at SS and hold +4.2 ps at
+FF. ``repair_design`` ran on wire-load models (EST-0027: the extraction
+that the ECO reads is not an estimate that it uses), so one net stayed
+over the limit: ``place5298/A`` at 333.3 ps at SS, 329.9 ps after the
+touch-up moved its driver ``wire4264`` to SL.
+
+5. Change-order ECO on R27, R29
+===============================
+
+``make revb-eco`` on the R27 partition (commit 5ae85d0) stopped twice.
+The router stopped on ``u_union.wr_data[0]$_DFF_P_/SE`` without an access
+point (DRT-1231), the pin that stopped R26's touch-up too; the retry routed
+``scan_en`` again, and 37 markers stayed after 64 iterations: 11 M1 and M2
+spacing markers between the rails and the clock roots
+(``clknet_0_clk_core``, ``clknet_0_clk_core_regs``), wires that the ECO did
+not touch, as in R26, and the rest between the ECO's new nets and their
+neighbours (for example ``req_symbol[3]`` against ``eco_net_pdsch_31``).
+Fill then stopped with DPL-0050 (no filler for RVTN): the fill list had no
+regular-flavour cell for the gaps beside the touch-up's R cells, and now
+has. The count, the equivalence and revision B's sign-off did not run on
+R27. R22's run of the same script (R22 base, one DRT-1231 retry) had
+ended with 0 markers.

@@ -48,7 +48,7 @@ $(TOP)/route.key: $(TOP)/global_route.key FORCE
 # merge its GDS, so they wait for it.
 $(TOP)/eco.key: $(TOP)/route.key FORCE
 	@$(KEY) $@ $< flow/lib/eco_repair.tcl $(TOP_SDC) $(TOP_FINAL_VIEW_FILES) \
-	  "=$(ECO_TOP) $(ECO_TOP_HOLD_MARGIN) $(ECO_TOP_SLEW_MARGIN)"
+	  "=$(ECO_TOP) $(ECO_TOP_HOLD_MARGIN) $(ECO_TOP_SLEW_MARGIN) $(ECO_TOP_WIRES)"
 
 $(TOP)/touchup.key: $(TOP)/eco.key FORCE
 	@$(KEY) $@ $< flow/lib/touchup.tcl constraints/reoc_top.func.sdc constraints/reoc_top.shift.sdc \
@@ -92,13 +92,18 @@ $(TOP)/route.done: $(TOP)/global_route.done $(TOP)/route.key
 
 # Slew, setup and hold repair on the routed top from extracted
 # parasitics, with every routed cell locked, then a detailed route of
-# the nets that changed and their neighbours' (flow/lib/eco_repair.tcl).
-# It repairs the nets that routed over the slew limit (R24: three, up to
-# 357 ps), with a 10% margin for the nets that it routes again.
-# ECO_TOP=0 passes the detailed route on unchanged.
+# the whole top on the updated guides (flow/lib/eco_repair.tcl). It
+# repairs the nets that routed over the slew limit (R24: three, up to
+# 357 ps), with a 10% margin for the nets that it routes again. With
+# the wires of unchanged nets kept (R28, first attempt: 307 cells, wires
+# off 2,059 nets), the router stopped on broken connectivity of kept
+# wires (apb_pwdata[18]) and crashed, so every signal wire is routed
+# again, as in the partition's ECO. ECO_TOP=0 passes the detailed route
+# on unchanged.
 ECO_TOP             ?= 1
 ECO_TOP_HOLD_MARGIN ?= 5
 ECO_TOP_SLEW_MARGIN ?= 10
+ECO_TOP_WIRES       ?= all
 
 $(TOP)/eco.done: $(TOP)/route.done $(TOP)/eco.key
 	cp $(TOP)/route.odb $(TOP_RESULTS)/5_route.odb
@@ -106,7 +111,8 @@ $(TOP)/eco.done: $(TOP)/route.done $(TOP)/eco.key
 	  $(call orfs,reoc_top) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(DONT_USE)" \
 	    REOC_VIEWS=$(TOP_FINAL_VIEWS) run RUN_SCRIPT=$(ROOT)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    REOC_FLOW_SDC=$(ROOT)/constraints/reoc_top.flow.sdc \
-	    REOC_ECO_HOLD_MARGIN=$(ECO_TOP_HOLD_MARGIN) REOC_ECO_SLEW_MARGIN=$(ECO_TOP_SLEW_MARGIN); \
+	    REOC_ECO_HOLD_MARGIN=$(ECO_TOP_HOLD_MARGIN) REOC_ECO_SLEW_MARGIN=$(ECO_TOP_SLEW_MARGIN) \
+	    REOC_ECO_WIRES=$(ECO_TOP_WIRES); \
 	fi
 	touch $@
 
