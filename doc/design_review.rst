@@ -154,7 +154,9 @@ The following table lists the findings.
        0.8%, highest in the mask channels. R18, with strap pairs at each
        keep-out: 1.03% on VDD and 0.96% on VSS, at one clock buffer beside
        M3's side edge. R22, with clock cells moved off the macro edges by the
-       ECO stage: 0.52% on VDD and 0.54% on VSS, and DRC passes.
+       ECO stage: 0.52% on VDD and 0.54% on VSS, and DRC passes. R27
+       (the touch-up on R22, no wire changed): 0.54% on the worst rail in
+       the sign-off run that gives SIGNOFF PASS.
    * - DR-12
      - With 4 or 5 lanes, which the requirements accept, a twelve-pattern
        slot needs three passes and over 1,100 cycles against 799.
@@ -173,9 +175,10 @@ The following table lists the findings.
      - ``req_start + req_length`` overflows 4 bits (13 + 4 wraps to 1).
      - low
      - The change order takes the sum in 5 bits.
-     - Testbench runs with ``+change_order`` on the patched RTL, against the
-       reference model's 5-bit sum. Not yet run, because the change-order
-       patch is not yet written.
+     - Revision B's directed window runs (``make revb-bench``): start +
+       length at and past 14 and the largest start and length, against the
+       reference model's 5-bit sum; each passes on the patched RTL and
+       fails on the base RTL.
    * - DR-15
      - The SRAM write and chip enables come from scanned flops, so shifting
        wrote random data into the memories.
@@ -216,7 +219,9 @@ The following table lists the findings.
        with the top built on the routed partition's views, 56.7 ps at SS
        and 72.6 ps at FF, the top's registers balanced to the middle of the
        partition's clock tree path. R24 balances them to the partition's port
-       registers (open until flat timing of R24 has run).
+       registers. Flat timing of R24 on R22 puts the worst crossing pair
+       83.7 ps apart at SS and 42.9 ps at FF against 30: open, listed in
+       ``signoff/pending`` (``reoc_clock_insertion``).
    * - DR-19
      - The lanes hold 2 x ``LANES`` = 12 patterns, and what a thirteenth
        pattern does was not specified.

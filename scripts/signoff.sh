@@ -34,14 +34,29 @@ TOP_DB=build/reoc_top/routed.odb
 # The partition is routed and its hand-off written first. The top is
 # built on those views from its synthesis on, while the partition is
 # signed off, and its sign-off reads the same views.
+# Revision B (the change order) is the routed-database ECO on the
+# signed-off base partition, run beside the top's layout, and the frozen
+# base top with revision B's partition views in place.
 step part_layout        make --no-print-directory views-route-part
 
-step signoff_part       signoff run signoff/reoc_part.toml --out build/signoff/reoc_part &
+part_chain() {
+    step signoff_part       signoff run signoff/reoc_part.toml --out build/signoff/reoc_part -j 6
+    step revb_tree          make --no-print-directory revb-tree revb-synth-part
+    step revb_eco           make --no-print-directory revb-eco
+    step revb_eco_equiv     make --no-print-directory revb-eco-equiv
+    step revb_eco_fault     make --no-print-directory revb-eco-count-fault
+    step revb_views_part    make --no-print-directory revb-views-part
+    step revb_signoff_part  make --no-print-directory revb-signoff-part
+}
+part_chain &
 part_job=$!
 step top_layout         make --no-print-directory handoff-top REOC_VIEWS=build/reoc_part/handoff
 wait $part_job
 step signoff_top        signoff run signoff/reoc_top.toml -D views=build/reoc_part/handoff \
                           --out build/signoff/reoc_top
+step revb_views_top     make --no-print-directory revb-views-top HANDOFF_BASE=
+step revb_signoff_top   make --no-print-directory revb-signoff-top
+step handoff            make --no-print-directory handoff HANDOFF_BASE=
 
 # ----------------------------------------------------------------------
 # Own checks on the routed netlists and databases
@@ -59,6 +74,14 @@ step measure            make --no-print-directory measure
 step measure_faults     make --no-print-directory measure-faults
 step flat_timing        make --no-print-directory flat-timing
 step flat_timing_fault  make --no-print-directory flat-timing-fault
+step revb_flat_timing   make --no-print-directory flat-timing FLAT_REPORTS=build/flat/revb \
+                          FLAT_PART_NETLIST=build/revb/reoc_part/handoff/reoc_part.v \
+                          FLAT_PART_SPEF_SS=build/revb/reoc_part/handoff/reoc_part_SS.spef \
+                          FLAT_PART_SPEF_FF=build/revb/reoc_part/handoff/reoc_part_FF.spef
+step revb_latency       make --no-print-directory measure-latency MEASURE=build/measure/revb \
+                          MEASURE_PART_DB=build/revb/eco/reoc_part_eco.odb
+step revb_scan_part     make --no-print-directory scan-part CHECKS=$PWD/build/checks/revb \
+                          CHECKS_PART_DB=build/revb/eco/reoc_part_eco.odb
 step formal             make --no-print-directory formal
 step formal_faults      make --no-print-directory formal-faults
 

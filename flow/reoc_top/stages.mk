@@ -98,11 +98,15 @@ $(TOP)/route.done: $(TOP)/global_route.done $(TOP)/route.key
 # the wires of unchanged nets kept (R28, first attempt: 307 cells, wires
 # off 2,059 nets), the router stopped on broken connectivity of kept
 # wires (apb_pwdata[18]) and crashed, so every signal wire is routed
-# again, as in the partition's ECO. ECO_TOP=0 passes the detailed route
-# on unchanged.
+# again, as in the partition's ECO. With every wire routed again and a
+# 10% margin (R28, third attempt), the ECO mended the six pins over the
+# limit, but one net that it left alone came out at 333.3 ps
+# (place5298/A). The ECO repairs a net only where the old wires' slew is
+# over 320 ps less the margin (288 ps at 10%), so the margin is 20%. ECO_TOP=0 passes the
+# detailed route on unchanged.
 ECO_TOP             ?= 1
 ECO_TOP_HOLD_MARGIN ?= 5
-ECO_TOP_SLEW_MARGIN ?= 10
+ECO_TOP_SLEW_MARGIN ?= 20
 ECO_TOP_WIRES       ?= all
 
 $(TOP)/eco.done: $(TOP)/route.done $(TOP)/eco.key

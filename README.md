@@ -75,12 +75,14 @@ the floorplan and scan check with its fault case; the partition's views and
 the top's synthesis; `signoff run --early` on both levels; and the scan
 shift simulation of the placed partition.
 
-`make signoff` builds both levels from a clean checkout to GDS and
-hand-off views, then runs `signoff run` on each level and the own checks:
-scan shift and four-state simulations of the routed netlists, utilization,
-SLVT share, channel widths, clock insertion and skew, request latency,
-flat timing across the hierarchy, and the fault case of each. It takes
-hours and runs outside CI. The partition is routed, repaired on its routed
+`make signoff` builds both levels of both revisions from a clean
+checkout to GDS and hand-off views, then runs `signoff run` on each level
+and the own checks: scan shift and four-state simulations of the routed
+netlists, utilization, SLVT share, channel widths, clock insertion and
+skew, request latency, flat timing across the hierarchy, and the fault
+case of each; for revision B the change-order ECO on the routed base
+partition, its count and equivalence, both levels' sign-off, flat timing,
+request latency and scan shift. It takes hours and runs outside CI. The partition is routed, repaired on its routed
 database (`flow/lib/eco_repair.tcl` with `flow/reoc_part/eco_clock.tcl`,
 `ECO_HOLD=0` skips it), touched up for the last hold endpoints with its
 other wires kept (`flow/lib/touchup.tcl`) and its hand-off written first. The top is then
