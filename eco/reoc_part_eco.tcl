@@ -569,26 +569,83 @@ global_route -end_incremental
 # A pin whose wire does not meet one of its access points stops the
 # router (DRT-1231), even on a net that was not touched. Such a net
 # loses its wire as well, and the router starts again.
-set attempt 0
+proc eco::route {report} {
+  set block [ord::get_db_block]
+  set attempt 0
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      # the router's own count after its last iteration
+      set counts [regexp -all -inline {Number of violations = (\d+)} $log]
+      if {[llength $counts] == 0} {
+        error "eco: the router's log gives no count of violations"
+      }
+      return [lindex $counts end]
+    }
+    set retry {}
+    foreach {match name pin} [regexp -all -inline {Pin (\S+)/(\w+) does not have access point} $log] {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && [[$inst findITerm $pin] getNet] ne "NULL"} {
+        lappend retry [[$inst findITerm $pin] getNet]
+      }
+    }
+    if {[incr attempt] > 8 || [llength $retry] == 0} {
+      error "eco: detailed routing stopped: $message"
+    }
+    eco::unroute $retry
+    puts "eco: DRT-1231 on [llength $retry] pins, their nets routed again (attempt $attempt)"
+  }
+}
+set violations [eco::route ${eco_out}_drc.rpt]
+
+# Markers that the router could not clear lie between kept wires and the
+# new nets (37 in run R29, 11 of them between the rails and the clock
+# roots' kept wires). Each round takes the wires off every signal net
+# that a marker names and routes those nets again.
+proc eco::markers {report} {
+  set nets {}
+  set count 0
+  if {![file exists $report]} {
+    return [list 0 {}]
+  }
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr count
+    }
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      lappend nets $name
+    }
+  }
+  close $channel
+  return [list $count [lsort -unique $nets]]
+}
+set round 0
 while 1 {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc ${eco_out}_drc.rpt -droute_end_iter 64 -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
+  lassign [eco::markers ${eco_out}_drc.rpt] count names
+  puts "eco: $count route markers after round $round ($violations in the router's log)"
+  if {$count != $violations} {
+    error "eco: the marker report ${eco_out}_drc.rpt lists $count markers, the router $violations"
+  }
+  if {$count == 0 || [incr round] > 3} {
     break
   }
   set retry {}
-  foreach {match name pin} [regexp -all -inline {Pin (\S+)/(\w+) does not have access point} $log] {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && [[$inst findITerm $pin] getNet] ne "NULL"} {
-      lappend retry [[$inst findITerm $pin] getNet]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend retry $net
     }
   }
-  if {[incr attempt] > 8 || [llength $retry] == 0} {
-    error "eco: detailed routing stopped: $message"
+  if {[llength $retry] == 0} {
+    break
   }
+  puts "eco: marker round $round takes the wires off [llength $retry] nets: [lmap net $retry {$net getName}]"
   eco::unroute $retry
-  puts "eco: DRT-1231 on [llength $retry] pins, their nets routed again (attempt $attempt)"
+  file rename -force ${eco_out}_drc.rpt ${eco_out}_drc_round[expr {$round - 1}].rpt
+  set violations [eco::route ${eco_out}_drc.rpt]
 }
 if {![design_is_routed -verbose]} {
   write_db ${eco_out}_unrouted.odb
