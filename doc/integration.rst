@@ -10,26 +10,27 @@ REOC integration notes
 ========
 
 ``reoc_top`` is delivered as one hard macro in ASAP7, 282.96 x 847.8 um
-(R20), with eight hardened ``reoc_part`` partitions inside. It takes symbol
+(R24), with eight hardened ``reoc_part`` partitions inside. It takes symbol
 requests from FFT timing and descriptors from L1 control on its west edge,
 and drives mask words to the RE demapper on its east edge. Its function,
 ports and registers are given in the REOC interface specification, and its
 design in the REOC design specification.
 
-Each partition is 249.534 x 93.96 um (R18). The eight are stacked north to
+Each partition is 249.534 x 93.96 um (R30). The eight are stacked north to
 south, carrier 0 at the south end, all R0, with channels of 11.88 um between
-them (R20).
+them (R24).
 
-Both levels are routed, extracted and run through the sign-off command, but
-neither has passed, so the block is not signed off. The partition of run R18
-has a complete sign-off run. The top of run R20 was built on the routed R18
-partition's hand-off views from its synthesis on, and its sign-off run took
-every group but DRC and the RTL groups. Since then the partition's ECO stage
-has been run again (R21) and the top's grid changed (trial R23, taken to
-global route only), and neither change has a complete sign-off run yet. Run
-numbers refer to the REOC run table. Figures on SRAM paths rest on the
-kit's typical-only SRAM view and are estimates. The open items are listed
-in section 10.
+Both levels are routed, extracted and run through the sign-off command.
+The partition is signed off: the sign-off command gives SIGNOFF PASS on
+run R27 and again on run R30, which rebuilt it from an empty build folder
+and repeated R27 stage by stage. The top is not signed off: its last
+sign-off run (R24, built on the routed partition's hand-off views of R22
+from its synthesis on) took every group but DRC and the RTL groups and
+missed hold on 51 scan links and slew on 3 pins; its rebuild on the R27
+views (R28) did not reach its final stage, and a rebuild on the R30 views
+(R32) is under way. Run numbers refer to the REOC run table. Figures on
+SRAM paths rest on the kit's typical-only SRAM view and are estimates. The
+open items are listed in section 10.
 
 2. Instantiation
 ================
@@ -141,25 +142,26 @@ a timing run on the top's netlist and SPEF with its hand-off constraints.
 
 The following table gives the clock arrivals that the run records hold. The
 partition figures come from the flow's constraints, which drive ``clk_core``
-from a ``BUFx8_ASAP7_75t_L``, on extracted parasitics. The ECO probe of R21
-timed the partition after its ECO stage had added clock buffers ahead of the
-early port registers.
+from a ``BUFx8_ASAP7_75t_L``, on extracted parasitics: the routed summary
+(``build/reoc_part/reports/route``) times every register from the clock
+port, and ``make measure-clock`` gives the insertion to the latest sink and
+the spread over the port registers.
 
 ===========================================  ========================  ====
 Figure                                       Value (ps)                Run
 ===========================================  ========================  ====
-Partition registers, min / mean / max, SS    168.0 / 229.6 / 263.1     R18
-Partition registers, min / mean / max, FF    122.0 / 176.3 / 207.1     R18
-Partition insertion, SS (limit 250)          241.0                     R18
-Partition port registers, SS                 186 to 252                R18
-Partition port registers, SS, ECO probe      219 to 261                R21
-Flat pair across a pin, SS (limit 30)        56.7                      R20
-Flat pair across a pin, FF (limit 30)        72.6                      R20
+Partition registers, min / mean / max, SS    169.8 / 230.3 / 270.3     R30
+Partition registers, min / mean / max, FF    123.7 / 176.6 / 207.4     R30
+Partition insertion, SS (limit 250)          248.6                     R30
+Partition port registers, SS (269)           205.8 to 248.6            R30
+Flat pair across a pin, SS (limit 30)        83.7                      R24
+Flat pair across a pin, FF (limit 30)        42.9                      R24
 ===========================================  ========================  ====
 
-The R20 top was balanced on the middle of the view's clock tree path,
-before the port clock file existed. Its worst pair is the top's mask stage,
-which is clocked before the partition's readout registers.
+R24's top was balanced to the partition's port registers plus a 36 ps
+routing allowance. Its worst pair is a top register against a partition
+port register. The partition's port registers themselves spread by 42.7
+ps at SS (R30).
 
 3.2 APB
 -------
@@ -205,8 +207,8 @@ not change a block input earlier than the clock edge and may not depend on a
 block output before it. Inputs are characterized with a
 ``BUFx2_ASAP7_75t_L`` driver and outputs with a 10 fF load, which the chip's
 drivers and loads must not exceed. With these budgets the routed top of
-R20 meets setup at SS by +60.6 ps in its sign-off run, timed on extracted
-parasitics and the routed R18 partition's views.
+R24 meets setup at SS by +45.4 ps in its sign-off run, timed on extracted
+parasitics and the routed R22 partition's views.
 
 ``rst_core_n`` and ``presetn`` are asynchronous inputs. The block bounds their
 paths inside, and the chip must only deliver them free of glitches.
@@ -279,14 +281,15 @@ last runs that measured it.
 =========================================  ===========  ====
 Level                                      Power (mW)   Run
 =========================================  ===========  ====
-``reoc_part``, one partition               52.975       R18
+``reoc_part``, one partition               53.1         R27
 ``reoc_top`` with its eight partitions     437.7        R20
 =========================================  ===========  ====
 
 For IR each ``fakeram_256x128`` macro is taken at 4.5 mW and each
-``fakeram_256x64`` at 2.5 mW, 184 mW for the 48 macros. The drop has not
-met its limit at either level yet. The figures stand with the open items
-(section 10), and the drop estimates of the top's grids in the REOC design
+``fakeram_256x64`` at 2.5 mW, 184 mW for the 48 macros. The drop meets
+its limit at both levels in sign-off: 0.54% on the partition's worst rail
+(R27 and R30, limit 0.8%), and 0.98% on VDD and 1.62% on VSS at the top's
+bumps (R24, limit 2.2%). See also the drop estimates of the top's grids in the REOC design
 specification, section 9.1.
 
 7.2 Grid and bumps
@@ -427,8 +430,10 @@ partition's, and its Liberty views are written again, because their arcs
 run through the partition.
 
 Revision B's testbench, coverage and mutants pass on both levels (run
-record "R18 to R21", section 6). Its physical ECO has not been run to a
-recorded result.
+record "R18 to R21", section 6). Its physical ECO ran on the R22 partition
+(40 cells, one flop, 0 route markers, proved equal to the patched RTL) and
+on the R27 and R30 partitions (run records "R27 and R28" and "R30 and
+R31"); revision B has no sign-off verdict yet.
 
 9. Test
 =======
@@ -482,7 +487,7 @@ items.
 
 - The top's hand-off gives no mean clock arrival at the top's port registers
   (section 3.1).
-- The top has not been rebuilt with the partition's port clock file or with
-  the grid of section 7.2 since R20, so no routed figure of either exists.
-- The change order's physical ECO, the sign-off runs of revision B and
-  ``make handoff`` have no run record yet.
+- The top of R24 was built with the partition's port clock file and the
+  grid of section 7.2; the top has no SIGNOFF PASS yet (section 1).
+- The sign-off runs of revision B and ``make handoff`` have no run record
+  yet.

@@ -47,7 +47,9 @@ R24    d6ee7f6  reoc_top   detail rte  +45.4   0         -16.4  0         0    3
 R25    9f2f722  reoc_part  ECO route   +85.2   0         -6.7   0         0    --        r12_eco_slew_and_top_mesh
 R26    fac5991  reoc_part  touch-up    +86.5   0         +4.3   0         14   5,152     r12_eco_slew_and_top_mesh
 R27    a0faf65  reoc_part  Vt touch-up +86.5   0         +4.3   0         0    5,152     r13_vt_touchup
+R28    35d2378  reoc_top   touch-up    +6.3    0         +3.4   0         0    --        r13_vt_touchup
 R29    5ae85d0  reoc_part  change ECO  --      --        --     --        37   --        r13_vt_touchup
+R30    35d2378  reoc_part  Vt touch-up +86.5   0         +4.3   0         0    5,152     r14_clean_rebuild
 =====  =======  =========  ==========  ======  ========  =====  ========  ===  ========  ===================
 
 (1) from a global route of the placed database, run as a probe.
