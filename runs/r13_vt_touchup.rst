@@ -170,6 +170,13 @@ that the ECO reads is not an estimate that it uses), so one net stayed
 over the limit: ``place5298/A`` at 333.3 ps at SS, 329.9 ps after the
 touch-up moved its driver ``wire4264`` to SL.
 
+The touch-up on the third attempt swapped that one cell (``wire4264``,
+BUFx12 from L to SL) and ended with hold +3.44 ps at FF in both modes and
+setup +6.30 ps at SS. The run stopped in its final stage when its machine
+was shut down, and its build folder was lost with the machine, so R28 has
+no final database, no hand-off and no sign-off run. The top was started
+again on the R30 partition (run record "R30 and R31").
+
 5. Change-order ECO on R27, R29
 ===============================
 
