@@ -13,13 +13,14 @@ distributor.
 ![routed partition](runs/img/reoc_part_routed.png)
 
 The partition `reoc_part` is **signed off**: `signoff run` on run R27
-(commit a0faf65) gives SIGNOFF PASS, with setup +86.5 ps at SS, hold +4.3
+(commit a0faf65), and on its rebuild from an empty build folder R30
+(commit 35d2378), gives SIGNOFF PASS, with setup +86.5 ps at SS, hold +4.3
 ps at FF, IR drop 0.54% and clock-pin slew 52.3 ps. Its last hold miss
 (0.2 ps at FF on one SRAM input in R22) was mended by a touch-up stage that
 swaps ten cells to the regular-threshold flavour, which shares their
 layout, so that no cell moves and no wire changes. The top is **not signed
-off**: it is being rebuilt on the R27 views (R28), with the same touch-up
-and a routed-database ECO for its slew misses. Its last run (R24) passed
+off**: its rebuild on the R27 views (R28) stopped in its final stage with
+its machine, and it is being rebuilt on the R30 views (R32). Its last run (R24) passed
 IR at 0.98% and 1.62%, setup, clocks, LVS and routing in sign-off, and
 missed hold by 6.4 ps at FF on 51 scan links and slew on 3 pins. Flat
 timing met setup and missed the crossing skew target (83.7 ps at SS).
@@ -36,8 +37,8 @@ Each figure names the run that produced it (runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Partition setup at SS | 943.3 ps, WNS >= 0 | +86.5 ps, sign-off (SIGNOFF PASS) | R27 |
-| Partition hold at SS, TT, FF | >= 0 | sign-off: +16.9, +10.1 and +4.3 ps in both modes after the threshold-voltage touch-up (-0.2 ps at FF in R22) | R27 |
+| Partition setup at SS | 943.3 ps, WNS >= 0 | +86.5 ps, sign-off (SIGNOFF PASS) | R27, R30 |
+| Partition hold at SS, TT, FF | >= 0 | sign-off: +16.9, +10.1 and +4.3 ps in both modes after the threshold-voltage touch-up (-0.2 ps at FF in R22) | R27, R30 |
 | Top setup at SS, hold at FF | >= 0 | setup passes in sign-off; hold -6.4 ps at FF on 51 scan links in the register file (the scan-in paths into the partitions pass) | R24 |
 | Compile of a twelve-pattern slot | <= 799 cycles | 767 cycles (`bench_compile_cycles`) | bench |
 | Request to mask word | <= 9 cycles | 8 cycles (bench); 8 register stages in the routed netlists (`make measure`) | bench, R18, R20 |
@@ -46,11 +47,11 @@ Each figure names the run that produced it (runs/runs.rst).
 | Top cells (own) | about 12,000 | 19,974 routed, about 4,700 of them hold buffers | R24 |
 | Partition utilization | 52% (routed) | 52.45% (sign-off) | R27 |
 | Partition outline | about 3:1 | 249.534 x 93.96 um, 23,446 um2 (2.66:1); a 3:1 trial lost 70 ps of setup | R18, R19 |
-| Partition clock insertion | <= 250 ps | 243.1 ps to the latest register in the SS view; `make measure` not run on R22 (241.0 ps on R18) | R22, R18 |
-| Skew on port paths | <= 30 ps | 47.8 ps over 276 port registers at SS (42.1 ps in R21, 59.8 ps in R18); flat across the levels 56.7 ps at SS and 72.6 ps at FF | R22, R20 |
+| Partition clock insertion | <= 250 ps | 248.6 ps to the latest sink at SS (`make measure-clock`) | R30 |
+| Skew on port paths | <= 30 ps | 42.7 ps over 269 port registers at SS (`make measure-clock`; 59.8 ps in R18); flat across the levels 83.7 ps at SS and 42.9 ps at FF | R30, R24 |
 | Top channels | <= 12 um | 11.88 um; top die 282.96 x 847.8 um | R24 |
 | Routing layers | partition M6, top M7 | partition to M6 and top to M7, 0 router markers each | R22, R24 |
-| SLVT share | <= 25% of cells | 3.2% of the partition's cells (flow report) | R22 |
+| SLVT share | <= 25% of cells | 3.2% of the partition's cells (flow report) | R30 |
 | Static IR drop | 0.8% partition, 2.2% top | partition 0.54% on the worst rail (sign-off); top 0.98% VDD, 1.62% VSS (sign-off) | R27, R24 |
 
 ## Running
@@ -129,17 +130,21 @@ Closed: specification, RTL of both levels at full size (`LANES` = 6), the
 self-checking testbench (twelve runs, all passing), coverage (100% of lines
 and branches on both levels, in CI), constraints by mode, placement, clock
 trees, routing and GDS of both levels, hand-off views of both, power grids
-that pass IR at both levels (R22, R24), the partition's complete sign-off
-run (R22) and the top's run of every group but DRC and the RTL groups
-(R24). Revision B's RTL, model and testbench patches pass the testbench,
-coverage and mutants on both levels (`make revb-bench`), and its ECO
-script ran on the R22 partition (`make revb-eco`, 40 cells, one flop, 0
-route markers), whose netlist the sign-off command proves equal to the
-patched RTL (equiv and rtl).
+that pass IR at both levels (R27, R24), and the partition's sign-off:
+SIGNOFF PASS on R27 (commit a0faf65) and again on R30 (commit 35d2378),
+which rebuilt the partition from an empty build folder and repeated R27
+stage by stage; its figures are recorded in `runs/signoff.csv`. Revision
+B's RTL, model and testbench patches pass the testbench, coverage and
+mutants on both levels (`make revb-bench`), and its ECO script ran on the
+R22 partition (`make revb-eco`, 40 cells, one flop, 0 route markers),
+whose netlist the sign-off command proves equal to the patched RTL (equiv
+and rtl).
 
-Open: the items in `signoff/pending`: partition hold by 0.2 ps at FF on
-one SRAM input, top hold on 51 scan links and slew on 3 pins, top DRC on
-the new mesh, the port-register and crossing skew targets, flat hold, and
-the record of a passing run. The sign-off of revision B, its cell count
-against an unchanged base, the hand-off of both revisions, `make signoff` as one command
-from a clean checkout and the release are not done.
+Open: the items in `signoff/pending`: the top's hold and slew (R24; its
+rebuild on the partition's R27 views, R28, stopped in its final stage
+with its machine), top DRC on the new mesh, the port-register skew (42.7
+ps against 30, R30) and the crossing skew (83.7 ps, R24), flat hold, the
+partition outline, and the top's record. The change-order ECO on the
+signed-off partition (R29 on R27 ended with 37 route markers), the
+sign-off of revision B, the hand-off of both revisions, `make signoff` as
+one command from a clean checkout and the release are not done.
