@@ -54,3 +54,50 @@ SLVT. From synthesis, the end of detailed routing came after 95 minutes
 took 68 minutes, and the touch-up, final stage and hand-off views 19
 minutes: 3 hours 2 minutes in all (12:08 to 15:10, with CI running beside
 it for its first 22 minutes).
+
+Sign-off of R30 (``signoff run signoff/reoc_part.toml --out
+build/signoff/reoc_part -j 6``, 48 minutes beside the change-order ECO and
+the top's first stages, excerpt ``runs/excerpts/r30_reoc_part_signoff.txt``)
+gives **SIGNOFF PASS** on ``reoc_part`` with 29 groups passing, ``record``
+among them: every recorded figure lies within 2% of R27's in
+``runs/signoff.csv``. ``make measure-clock`` on R30: insertion 248.6 ps to
+the latest sink at SS (limit 250, passes), port registers 205.8 to 248.6 ps
+(42.7 ps over 269 registers against 30, fails, as on R27);
+``measure-utilization`` 52.45% passes; ``measure-slvt`` and its fault case
+fail because the top's routed database does not exist yet; the fault cases
+of utilization and clock fail as they should.
+
+2. Change-order ECO on R30, R31
+===============================
+
+``make revb-eco ECO_CORES=6`` on the R30 partition (commit 95838f3), with
+two changes to the script since R29: the routing runs in one procedure with
+its DRT-1231 retries, and up to three rounds follow that take the wires off
+every signal net that a router marker names and route them again.
+
+The logic part repeated R29's: a window compare of 28 cells, the in-window
+flag ``req_pdsch_e2`` on the existing clock leaf ``port_clock_net_6293``
+(driver 1.6 um away) and in the chain after ``net4498``, both
+``req_rm_sel_e2`` bits gated, 8 hold buffers (hold before routing +33.8,
++25.6 and +31.1 ps at FF on the new endpoints), setup before routing
++156.2 ps or more, the four chains kept in order and polarity, 59 nets
+changed. The router stopped once on ``u_union.wr_data[0]$_DFF_P_/SE``
+(DRT-1231, a pin of a flop that the ECO did not touch, 90 um from every new
+cell) and its retry routed that pin's net (``net2663``, 57 pins) again.
+Detailed routing then ended with 37 markers, as in R29:
+
+- 13 M1 and M2 spacing markers between VSS rails and the clock roots
+  (``clknet_0_clk_core``, ``clknet_0_clk_core_regs``), at places far from
+  the new cells, for example (59.5, 52.1) and (124.0, 48.1) um;
+- 24 shorts and end-of-line markers beside the new cells: around the new
+  flop at (40, 48) um (one wire across the flop's own pin), and at the west
+  pins where the window compare meets ``req_symbol[2]`` and ``[3]``.
+
+Marker round 1 took the wires off the 26 nets that the markers name, the
+clock port, both clock roots and ``clk_core_regs`` among them, and the
+router came back to the same 37 markers on the same nets. The router is
+deterministic at a fixed thread count, so rounds 2 and 3 would have
+repeated it; the run was stopped in round 2, and the rounds are to be
+replaced by a wider rip-up (every net with a wire in a window around each
+marker) and padding around the new cells. The count, equivalence and
+revision B's sign-off did not run on R31.
