@@ -82,8 +82,8 @@ flag ``req_pdsch_e2`` on the existing clock leaf ``port_clock_net_6293``
 +25.6 and +31.1 ps at FF on the new endpoints), setup before routing
 +156.2 ps or more, the four chains kept in order and polarity, 59 nets
 changed. The router stopped once on ``u_union.wr_data[0]$_DFF_P_/SE``
-(DRT-1231, a pin of a flop that the ECO did not touch, 90 um from every new
-cell) and its retry routed that pin's net (``net2663``, 57 pins) again.
+(DRT-1231, a pin of a flop that the ECO did not touch, about 90 um from the new
+flop) and its retry routed that pin's net (``net2663``, 57 pins) again.
 Detailed routing then ended with 37 markers, as in R29:
 
 - 13 M1 and M2 spacing markers between VSS rails and the clock roots
