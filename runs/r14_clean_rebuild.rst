@@ -101,3 +101,18 @@ repeated it; the run was stopped in round 2, and the rounds are to be
 replaced by a wider rip-up (every net with a wire in a window around each
 marker) and padding around the new cells. The count, equivalence and
 revision B's sign-off did not run on R31.
+
+3. Top on the R30 views, R32
+============================
+
+``make handoff-top REOC_VIEWS=build/reoc_part/handoff`` started at 15:10
+on the R30 hand-off, at commit 7abff56 (top ECO slew margin 20%). Synthesis
+to the clock tree took 17 minutes, global routing 15 minutes with no
+overflow on any layer (5.8% of the resources used), and detailed routing
+74 minutes, to 0 markers (4,453 / 582 / 297 / 6 / 0). On the stage's own
+extraction, before the ECO (``5_4_eco.log``, flow constraints, both
+corners loaded): setup +10.7 ps at SS, hold -10.0 ps at FF (TNS -390.3
+ps). The ECO inserted or resized 353 cells and took the wires off all
+22,062 signal nets; its whole reroute was still running when this record
+was written, so R32 has no ECO result, touch-up, final stage or sign-off
+run yet.

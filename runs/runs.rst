@@ -50,6 +50,8 @@ R27    a0faf65  reoc_part  Vt touch-up +86.5   0         +4.3   0         0    5
 R28    35d2378  reoc_top   touch-up    +6.3    0         +3.4   0         0    --        r13_vt_touchup
 R29    5ae85d0  reoc_part  change ECO  --      --        --     --        37   --        r13_vt_touchup
 R30    35d2378  reoc_part  Vt touch-up +86.5   0         +4.3   0         0    5,152     r14_clean_rebuild
+R31    95838f3  reoc_part  change ECO  --      --        --     --        37   --        r14_clean_rebuild
+R32    7abff56  reoc_top   detail rte  +10.7   0         -10.0  0         0    --        r14_clean_rebuild
 =====  =======  =========  ==========  ======  ========  =====  ========  ===  ========  ===================
 
 (1) from a global route of the placed database, run as a probe.
