@@ -60,15 +60,16 @@ R32    7abff56  reoc_top   detail rte  +10.7   0         -10.0  0         0    -
 2. Stage reached
 ================
 
-The partition of run R22 (whole-block ECO reroute) has a complete sign-off
-run in which every group passes but slack, by 0.2 ps at FF on one SRAM
-input. R25 (a larger hold margin on a fresh reroute) came out worse, and
-R26 (touch-up with the other wires kept) repaired that endpoint but left
-14 route markers. The top of R24, built on the R22 views with the new
-mesh, is signed off in every group but DRC and the RTL groups and misses
-hold on 51 scan links and slew on 3 pins. R23 is the top's global-route
-trial on the R21 views. Figures from R10 on rest on extracted parasitics,
-and the SRAM paths rest on typical-only views and are estimates.
+The partition of run R27 (R22's whole-block ECO reroute with ten cells
+swapped to the regular flavour) gives SIGNOFF PASS, and R30, the same
+flow rebuilt from an empty build folder, repeats it stage by stage and
+gives SIGNOFF PASS again. The top's last complete sign-off run is R24's
+(built on the R22 views), which missed hold on 51 scan links and slew on
+3 pins; R28 (on R27) stopped in its final stage with its machine, and
+R32 (on R30) was in its ECO stage when the record was written. The
+change-order ECO on the signed-off partition (R29, R31) ends with 37
+route markers. Figures from R10 on rest on extracted parasitics, and the
+SRAM paths rest on typical-only views and are estimates.
 
 3. RTL freeze
 =============
