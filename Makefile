@@ -464,11 +464,11 @@ routed-images:
 	$(call orfs,reoc_part) run RUN_SCRIPT=$(ROOT)/flow/lib/write_def.tcl \
 	  RUN_LOG_NAME_STEM=write_def_routed REOC_DB=$(PART)/routed.odb REOC_DEF=$(PART)/routed.def
 	klayout -zz -r flow/lib/layout_image.py -rd def_file=$(PART)/routed.def \
-	  -rd lefs="$(PART_LEFS)" -rd png=$(PART)/reports/reoc_part_routed.png -rd size="2400 900" -rd routed=1
+	  -rd lefs="$(PART_LEFS) $(R_LEF)" -rd png=$(PART)/reports/reoc_part_routed.png -rd size="2400 900" -rd routed=1
 	$(call orfs,reoc_top) run RUN_SCRIPT=$(ROOT)/flow/lib/write_def.tcl \
 	  RUN_LOG_NAME_STEM=write_def_routed REOC_DB=$(TOP)/routed.odb REOC_DEF=$(TOP)/routed.def
 	klayout -zz -r flow/lib/layout_image.py -rd def_file=$(TOP)/routed.def \
-	  -rd lefs="$(TOP_LEFS)" -rd png=$(TOP)/reports/reoc_top_routed.png -rd size="900 2700" -rd routed=1
+	  -rd lefs="$(TOP_LEFS) $(R_LEF)" -rd png=$(TOP)/reports/reoc_top_routed.png -rd size="900 2700" -rd routed=1
 
 # ----------------------------------------------------------------------
 # Own checks and continuous integration

@@ -116,3 +116,7 @@ ps). The ECO inserted or resized 353 cells and took the wires off all
 22,062 signal nets; its whole reroute was still running when this record
 was written, so R32 has no ECO result, touch-up, final stage or sign-off
 run yet.
+
+The layout picture ``runs/img/reoc_part_routed.png`` is now R30's, drawn
+by the partition half of ``make routed-images``, whose LEF list now holds
+the regular flavour for the touch-up's cells.

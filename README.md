@@ -10,7 +10,7 @@ carrier, six SRAMs each) under a top level (`reoc_top`) that holds the APB
 register file, the clock-domain crossings, the resets and the descriptor
 distributor.
 
-![routed partition](runs/img/reoc_part_routed.png)
+![routed partition, run R30](runs/img/reoc_part_routed.png)
 
 The partition `reoc_part` is **signed off**: `signoff run` on run R27
 (commit a0faf65), and on its rebuild from an empty build folder R30
