@@ -622,16 +622,20 @@ proc eco::markers {report} {
   close $channel
   return [list $count [lsort -unique $nets]]
 }
+# The router is deterministic, so a round that names the same nets as
+# the one before gives the same markers again (R31), and ends the rounds.
 set round 0
+set last_names {}
 while 1 {
   lassign [eco::markers ${eco_out}_drc.rpt] count names
   puts "eco: $count route markers after round $round ($violations in the router's log)"
   if {$count != $violations} {
     error "eco: the marker report ${eco_out}_drc.rpt lists $count markers, the router $violations"
   }
-  if {$count == 0 || [incr round] > 3} {
+  if {$count == 0 || $names eq $last_names || [incr round] > 3} {
     break
   }
+  set last_names $names
   set retry {}
   foreach name $names {
     set net [$block findNet $name]
