@@ -63,3 +63,6 @@ foreach {match pin limit slew} [regexp -all -inline -line {^(\S+)\s+([0-9.]+)\s+
           eco_slew_$eco_slew_count $x $y]
 }
 puts "eco_slew: $eco_slew_count repeaters"
+
+# The partitions' clock pins get their delay stages in the same hook.
+source [file join [file dirname [info script]] eco_clock_pins.tcl]

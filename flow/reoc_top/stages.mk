@@ -47,7 +47,8 @@ $(TOP)/route.key: $(TOP)/global_route.key FORCE
 # From the ECO on the stages read the routed partition's hand-off and
 # merge its GDS, so they wait for it.
 $(TOP)/eco.key: $(TOP)/route.key FORCE
-	@$(KEY) $@ $< flow/lib/eco_repair.tcl flow/reoc_top/eco_slew.tcl $(TOP_SDC) $(TOP_FINAL_VIEW_FILES) \
+	@$(KEY) $@ $< flow/lib/eco_repair.tcl flow/reoc_top/eco_slew.tcl \
+	  flow/reoc_top/eco_clock_pins.tcl $(TOP_SDC) $(TOP_FINAL_VIEW_FILES) \
 	  "=$(ECO_TOP) $(ECO_TOP_HOLD_MARGIN) $(ECO_TOP_SLEW_MARGIN) $(ECO_TOP_WIRES)"
 
 $(TOP)/touchup.key: $(TOP)/eco.key FORCE
@@ -107,7 +108,9 @@ $(TOP)/route.done: $(TOP)/global_route.done $(TOP)/route.key
 # At 20% (R32) the same net stayed at 333.4 ps: repair_design judges its
 # wire by the estimate, so flow/reoc_top/eco_slew.tcl puts a repeater
 # half-way along each net over the limit on the extraction, ahead of
-# repair_design. ECO_TOP=0 passes the detailed route on unchanged.
+# repair_design. The same hook puts delay stages on the partitions'
+# clock pins (flow/reoc_top/eco_clock_pins.tcl), from the flat timing of
+# R35. ECO_TOP=0 passes the detailed route on unchanged.
 ECO_TOP             ?= 1
 ECO_TOP_HOLD_MARGIN ?= 5
 ECO_TOP_SLEW_MARGIN ?= 20

@@ -217,6 +217,7 @@ set crossing [dict create]
 set skew_worst 0.0
 set skew_pair "no register pair"
 set pairs 0
+set pair_rows {}
 foreach end [find_timing_paths -path_group crossing -path_delay $side \
                -group_path_count 1000000 -endpoint_path_count 1] {
   set endpoint [get_full_name [get_property $end endpoint]]
@@ -226,6 +227,9 @@ foreach end [find_timing_paths -path_group crossing -path_delay $side \
   if {[dict exists $arrival $launch] && [dict exists $arrival $capture]} {
     incr pairs
     set skew [expr {[dict get $arrival $capture] - [dict get $arrival $launch]}]
+    lappend pair_rows [format "%10.1f %10.1f %10.1f %10.1f  %s %s" $skew \
+      [get_property $end slack] [dict get $arrival $launch] [dict get $arrival $capture] \
+      $launch $capture]
     if {abs($skew) > abs($skew_worst)} {
       set skew_worst $skew
       set skew_pair "$launch to $capture"
@@ -277,6 +281,16 @@ foreach class {inside crossing top} {
 # ----------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------
+
+# Every crossing register pair, the worst path to each endpoint,
+# sorted by skew
+set report [open $reports/${check}_crossing_pairs_$corner.rpt w]
+puts $report [format "%10s %10s %10s %10s  %s" "skew (ps)" "slack (ps)" "launch" "capture" \
+  "launching and capturing register"]
+foreach row [lsort -real -index 0 $pair_rows] {
+  puts $report $row
+}
+close $report
 
 report_checks -path_delay $side -path_group crossing -group_path_count 20 \
   -fields {slew cap fanout} -digits 1 > $reports/${check}_crossing_$corner.rpt
