@@ -29,3 +29,36 @@ write_timing_model -library_name reoc_top_$corner $::env(REOC_HANDOFF)/reoc_top_
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $::env(REOC_HANDOFF)/reoc_top.lef
 }
+
+# ----------------------------------------------------------------------
+# Port register insertion
+# ----------------------------------------------------------------------
+
+# Mean clock arrival at the registers behind the functional ports, one
+# line a clock, from which the chip counts the port budgets
+set channel [open $::env(REOC_HANDOFF)/reoc_top_port_clock_$corner.txt w]
+foreach {clock inputs outputs} {clk_core {req_* desc_*} {desc_* mask_*} pclk {apb_*} {apb_*}} {
+  set clock_pins {}
+  foreach path [find_timing_paths -from [get_ports $inputs -filter "direction==input"] \
+                  -to [all_registers -clock $clock -data_pins] \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set register [get_cells -quiet -of_objects [get_property $path endpoint]]
+    lappend clock_pins {*}[get_pins -quiet -of_objects $register -filter "is_clock==1"]
+  }
+  foreach path [find_timing_paths -from [all_registers -clock $clock -clock_pins] \
+                  -to [get_ports $outputs -filter "direction==output"] \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set register [get_cells -quiet -of_objects [get_property $path startpoint]]
+    lappend clock_pins {*}[get_pins -quiet -of_objects $register -filter "is_clock==1"]
+  }
+  set times {}
+  foreach pin [lsort -unique $clock_pins] {
+    lappend times [get_property $pin arrival_max_rise]
+  }
+  if {[llength $times] == 0} {
+    error "write_handoff: no port registers on $clock"
+  }
+  puts $channel [format "%s port_registers %d mean_arrival_ps %.1f" $clock [llength $times] \
+                   [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+}
+close $channel
