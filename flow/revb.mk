@@ -264,7 +264,8 @@ define collect_handoff
 $(PYTHON_EXE) -c "$$HANDOFF_MATCH" $(3)/report.json
 rm -rf $(4)
 mkdir -p $(4)/reports
-cp $(2)/$(1).{gds,lef,v} $(2)/$(1)_{SS,TT,FF}.{lib,spef} $(2)/$(1).{func,shift,ports}.sdc $(4)/
+cp $(2)/$(1).{gds,lef,v} $(2)/$(1)_{SS,TT,FF}.{lib,spef} $(2)/$(1)_port_clock_{SS,TT,FF}.txt \
+  $(2)/$(1).{func,shift,ports}.sdc $(4)/
 for mode in func shift; do \
   cp $(3)/timing/$$mode/SS/setup.rpt $(4)/reports/setup_$${mode}_SS.rpt; \
   cp $(3)/timing/$$mode/FF/hold.rpt $(4)/reports/hold_$${mode}_FF.rpt; \
