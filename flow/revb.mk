@@ -147,10 +147,10 @@ $(REVB_PART)/views.done: $(REVB_PART)/views.key
 # reads what build/ already holds and runs none of them.
 HANDOFF_BASE ?= $(PART)/views_route.done $(TOP)/handoff.done
 
-# The top is frozen. Its database, netlist and SPEF are copies of the
-# base top's, and its GDS is the base top's with the partition cell
-# replaced. Sign-off refuses a frozen start that is the layout under
-# check, so the database is a copy of its own.
+# The top is frozen. Its database, netlist and SPEF are the base top's,
+# and its GDS is the base top's with the partition cell replaced.
+# Sign-off refuses a frozen start that is the layout under check, so
+# the start is the base database written as DEF.
 REVB_TOP_INPUTS = $(addprefix $(TOP_RESULTS)/6_final.,odb gds v) \
                   $(foreach corner,SS TT FF,$(TOP)/routed_$(corner).spef)
 REVB_PART_VIEWS = $(addprefix $(REVB_PART)/handoff/,reoc_part.lef reoc_part.gds \
@@ -203,7 +203,8 @@ $(REVB_TOP)/views.done: $(REVB_TOP)/views.key
 	  cp $(TOP)/routed_$$corner.spef $(REVB_TOP)/handoff/reoc_top_$$corner.spef; \
 	done
 	cp $(TOP_RESULTS)/6_final.v $(REVB_TOP)/handoff/reoc_top.v
-	cp $(TOP_RESULTS)/6_final.odb $(REVB_TOP)/handoff/reoc_top.odb
+	$(call orfs,reoc_top) run RUN_SCRIPT=$(ROOT)/flow/lib/write_def.tcl RUN_LOG_NAME_STEM=write_def_base \
+	  REOC_DB=$(TOP_RESULTS)/6_final.odb REOC_DEF=$(REVB_TOP)/base_top.def
 	cp $(addprefix $(REVB_TREE)/constraints/reoc_top.,func.sdc shift.sdc ports.sdc) $(REVB_TOP)/handoff/
 	touch $@
 
