@@ -9,10 +9,12 @@ ECO_BASE  ?= $(PART_RESULTS)/6_final.odb
 ECO_SPEF  ?= $(PART_RESULTS)/6_final.spef
 ECO_RTL   ?= $(REVB_TREE)/rtl
 ECO_CORES ?= 4
-# Wires taken off besides the changed nets' (eco/reoc_part_eco.tcl):
-# all, or a window round the new cells. Kept wires left markers that
-# the router did not clear in runs R29, R31 and R33.
-ECO_WIRES ?= all
+# Wires of the other nets (eco/reoc_part_eco.tcl): special keeps them,
+# held as special wires while the changed nets are routed; all routes
+# every net again, and window the nets round the new cells. With the
+# router's own incremental mode, kept wires left markers that it did
+# not clear in runs R29, R31 and R33.
+REVB_ECO_WIRES ?= special
 ECO_OUT    = $(ECO_DIR)/reoc_part_eco
 
 # GDS from the ECO's DEF, streamed by the flow in a work folder of its own
@@ -35,7 +37,7 @@ $(ECO_DIR)/cone.key: $(REVB)/tree.done FORCE
 $(ECO_DIR)/eco.key: $(ECO_DIR)/cone.key FORCE
 	@$(KEY) $@ $< $(ECO_BASE) $(ECO_SPEF) eco/reoc_part_eco.tcl eco/count_changes.tcl eco/report_eco.tcl \
 	  flow/lib/reoc.tcl flow/reoc_part/route.tcl constraints/reoc_part.flow.sdc \
-	  constraints/reoc_part.ports.sdc "=$(ECO_WIRES)"
+	  constraints/reoc_part.ports.sdc eco/keep_wires.tcl "=$(REVB_ECO_WIRES)"
 
 # ----------------------------------------------------------------------
 # Cone, ECO, GDS, count and timing
@@ -49,7 +51,7 @@ $(ECO_DIR)/reoc_pdsch_cone.blif: $(ECO_DIR)/cone.key
 # a finished one.
 $(ECO_DIR)/eco.done: $(ECO_DIR)/reoc_pdsch_cone.blif $(ECO_DIR)/eco.key
 	rm -f $@
-	REOC_ECO_BASE=$(ECO_BASE) REOC_ECO_SPEF=$(ECO_SPEF) REOC_ECO_CONE=$< REOC_ECO_OUT=$(ECO_OUT) REOC_ECO_WIRES=$(ECO_WIRES) \
+	REOC_ECO_BASE=$(ECO_BASE) REOC_ECO_SPEF=$(ECO_SPEF) REOC_ECO_CONE=$< REOC_ECO_OUT=$(ECO_OUT) REOC_ECO_WIRES=$(REVB_ECO_WIRES) \
 	  openroad -no_init -threads $(ECO_CORES) -exit eco/reoc_part_eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log
 	mkdir -p $(ECO_GDS_RESULTS) $(ECO_DIR)/orfs/logs/asap7/reoc_part/eco
 	cp $(ECO_OUT).def $(ECO_GDS_RESULTS)/6_final.def

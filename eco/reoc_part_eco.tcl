@@ -656,6 +656,9 @@ proc eco::replan {nets} {
 #           did no work on them.
 #   all     every signal wire comes off and the whole partition is
 #           routed again on its guides, as the base's own ECO stage does.
+#   special every other routed net is held as special wires, which the
+#           router cannot rip up, while the changed nets are routed
+#           (eco/keep_wires.tcl), and then gets its own wire back.
 set eco_wires [expr {[info exists ::env(REOC_ECO_WIRES)] ? $::env(REOC_ECO_WIRES) : "all"}]
 set around {}
 if {$eco_wires eq "window"} {
@@ -680,8 +683,8 @@ if {$eco_wires eq "window"} {
     }
   }
   eco::unroute $around
-} else {
-  error "eco: REOC_ECO_WIRES is $eco_wires, not window or all"
+} elseif {$eco_wires ne "special"} {
+  error "eco: REOC_ECO_WIRES is $eco_wires, not window, all or special"
 }
 puts "eco: wires taken off [llength $around] more nets (REOC_ECO_WIRES = $eco_wires)"
 global_route -end_incremental
@@ -724,7 +727,11 @@ proc eco::route {report} {
     puts "eco: DRT-1231 on [llength $retry] pins, their nets routed again (attempt $attempt)"
   }
 }
-set violations [eco::route ${eco_out}_drc.rpt]
+if {$eco_wires eq "special"} {
+  source [file join [file dirname [info script]] keep_wires.tcl]
+} else {
+  set violations [eco::route ${eco_out}_drc.rpt]
+}
 
 # Markers that the router could not clear lie between kept wires and the
 # new nets (37 in runs R29 and R31, 13 of them between the rails and the

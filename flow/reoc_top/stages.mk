@@ -54,7 +54,8 @@ $(TOP)/eco.key: $(TOP)/route.key FORCE
 $(TOP)/touchup.key: $(TOP)/eco.key FORCE
 	@$(KEY) $@ $< flow/lib/touchup.tcl flow/reoc_top/touchup_setup.tcl constraints/reoc_top.func.sdc \
 	  constraints/reoc_top.shift.sdc \
-	  "=$(TOUCHUP_HOLD_MARGIN) $(TOUCHUP_SETUP_FLOOR) $(TOUCHUP_SETUP_TARGET) $(TOP_TOUCHUP_PHASES) $(LATE_VT)"
+	  "=$(TOUCHUP_HOLD_MARGIN) $(TOUCHUP_SETUP_FLOOR) $(TOUCHUP_SETUP_TARGET) $(TOUCHUP_SETUP_PIN_MARGIN) \
+	  $(TOP_TOUCHUP_PHASES) $(LATE_VT)"
 
 $(TOP)/final.key: $(TOP)/touchup.key FORCE
 	@$(KEY) $@ $< $(TOP_FINAL)
@@ -135,13 +136,16 @@ $(TOP)/eco.done: $(TOP)/route.done $(TOP)/eco.key
 # the apply phase's floor of 20 ps, and faster flavours on that path
 # need no new wire. Its target (30 ps) leaves room for the hold phases.
 TOUCHUP_SETUP_TARGET ?= 30
+# Paths into a partition pin are held to 50 ps more, since the partition's
+# view read 48 ps better than flat timing on R35 (touchup_setup.tcl).
+TOUCHUP_SETUP_PIN_MARGIN ?= 50
 TOP_TOUCHUP_PHASES    = slew:func setup:func $(filter-out slew:func,$(TOUCHUP_PHASES))
 $(TOP)/touchup.done: $(TOP)/eco.done $(TOP)/touchup.key
 	cp $(TOP_RESULTS)/5_route.odb $(TOP)/eco.odb
 	$(call orfs_late,reoc_top) REOC_VIEWS=$(TOP_FINAL_VIEWS) run RUN_SCRIPT=$(ROOT)/flow/lib/touchup.tcl \
 	  RUN_LOG_NAME_STEM=5_5_touchup_extract REOC_PHASE=extract REOC_DB=$(TOP)/eco.odb \
 	  REOC_SPEF=$(TOP)/eco.spef REOC_SWAPS=$(TOP)/touchup_swaps.txt
-	$(call touchup_run,reoc_top,$(TOP)/eco.odb,$(TOP)/eco.spef,$(TOP)/touchup_swaps.txt,$(TOP_RESULTS)/5_route.odb,REOC_VIEWS=$(TOP_FINAL_VIEWS),$(TOP_TOUCHUP_PHASES))
+	$(call touchup_run,reoc_top,$(TOP)/eco.odb,$(TOP)/eco.spef,$(TOP)/touchup_swaps.txt,$(TOP_RESULTS)/5_route.odb,REOC_VIEWS=$(TOP_FINAL_VIEWS) REOC_SETUP_PIN_MARGIN=$(TOUCHUP_SETUP_PIN_MARGIN),$(TOP_TOUCHUP_PHASES))
 	grep -h '^touchup: \(setup before\|setup after\|hold before\|hold after\|check,\|apply,\)' $(TOP)/logs/asap7/reoc_top/base/5_5_touchup_*.log
 	touch $@
 

@@ -17,6 +17,14 @@
 # of 20 ps.
 
 set target $::env(REOC_SETUP_TARGET)
+
+# Paths into a partition pin must reach the target plus a margin. The
+# partition's Liberty view carries no derate and starts its arcs at the
+# view's own input slew, so flat timing of R35 read the descriptor path
+# into partition 7 48 ps worse than this session (-18.2 against +36.7 ps
+# at SS), and R37 missed there by 11.9 ps once its reroute left that
+# path's BUFx3 repeaters in the low flavour.
+set pin_margin [expr {[info exists ::env(REOC_SETUP_PIN_MARGIN)] ? $::env(REOC_SETUP_PIN_MARGIN) : 0}]
 set order  [expr {[info exists ::env(REOC_VT_ORDER)] ? $::env(REOC_VT_ORDER) : "SL L"}]
 set swaps_file $::env(REOC_SWAPS)
 
@@ -78,10 +86,14 @@ puts "touchup: setup at SS, [dict size $swaps] swaps read"
 # Setup paths under the target, each as its slack and the cells that
 # drive its data path (the launching register included).
 proc reoc_short {} {
-  global target
+  global target pin_margin
   set short {}
-  foreach path [find_timing_paths -path_delay max -slack_max $target \
+  foreach path [find_timing_paths -path_delay max -slack_max [expr {$target + $pin_margin}] \
                   -group_path_count 100000 -endpoint_path_count 1] {
+    set wanted [reoc_target $path]
+    if {[get_property $path slack] >= $wanted} {
+      continue
+    }
     set names {}
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
@@ -92,23 +104,30 @@ proc reoc_short {} {
         }
       }
     }
-    lappend short [list [get_property $path slack] [lsort -unique $names]]
+    lappend short [list [get_property $path slack] [lsort -unique $names] $wanted]
   }
   return $short
 }
+proc reoc_target {path} {
+  global target pin_margin
+  set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+  if {$cell ne "" && [get_property $cell ref_name] eq "reoc_part"} {
+    return [expr {$target + $pin_margin}]
+  }
+  return $target
+}
 proc reoc_cost {short} {
-  global target
   set cost 0.0
   foreach entry $short {
-    set cost [expr {$cost + $target - [lindex $entry 0]}]
+    set cost [expr {$cost + [lindex $entry 2] - [lindex $entry 0]}]
   }
   return $cost
 }
 
 set paths [reoc_short]
 set cost [reoc_cost $paths]
-puts [format "touchup: setup before, worst %.2f ps, %d paths under %s ps, shortfall %.2f ps" \
-        [worst_slack -max] [llength $paths] $target $cost]
+puts [format "touchup: setup before, worst %.2f ps, %d paths under %s ps (%s ps into partition pins), shortfall %.2f ps" \
+        [worst_slack -max] [llength $paths] $target [expr {$target + $pin_margin}] $cost]
 set count 0
 for {set round 0} {$round < 6 && [llength $paths] > 0} {incr round} {
   set tried [dict create]
@@ -138,8 +157,8 @@ for {set round 0} {$round < 6 && [llength $paths] > 0} {incr round} {
   if {$gained == 0} break
   set paths [reoc_short]
 }
-puts [format "touchup: setup after, worst %.2f ps, %d paths under %s ps, shortfall %.2f ps, %d swaps" \
-        [worst_slack -max] [llength $paths] $target $cost $count]
+puts [format "touchup: setup after, worst %.2f ps, %d paths under %s ps (%s ps into partition pins), shortfall %.2f ps, %d swaps" \
+        [worst_slack -max] [llength $paths] $target [expr {$target + $pin_margin}] $cost $count]
 report_checks -path_delay max -group_path_count 3 -fields {slew cap} -digits 2
 
 set channel [open $swaps_file w]
