@@ -166,3 +166,47 @@ The 18 nets are the 9 routed again and 9 whose pins the ECO changed.
 The flow's timing summary of R38 equals the base R30's at SS, because
 no other wire moved. ``check_antennas`` and the router's own count
 were the only checks of the wires before the sign-off run below.
+
+5. Top R37b: the touch-up's margin on paths into the partitions
+===============================================================
+
+The touch-up's setup phase now holds paths that end on a partition pin
+to its 30 ps target plus 50 ps (``TOUCHUP_SETUP_PIN_MARGIN``, commit
+98f0fdc), for the 48 ps by which the view reads such paths better than
+flat timing. R37b ran the touch-up again on R37's ECO database, then the
+final stage and the hand-off. The setup phase found 17 paths short
+(294.6 ps in all) and cleared them with 19 swaps to the fast flavour,
+among them the three BUFx3 repeaters on ``desc_valid`` into partition 7,
+the launching register ``u_desc_dist.first_e1`` and six BUFx2 and INVx4
+on the descriptor data. The hold phases read the same +3.8 ps at FF as
+R37, no cell moved and no wire changed. The routed top: setup +30.8 ps
+at SS, hold +2.8 ps at FF, 20,173 cells, SLVT 0.4% of its cells.
+
+``make flat-timing`` on R37b with eight copies of R30 (excerpt
+``r37b_flat_timing.txt``):
+
+=================================  ===============  ===============  ===============
+Figure                             R35              R37              R37b
+=================================  ===============  ===============  ===============
+setup inside, SS                   +87.3            +87.3            +87.3
+setup across the pins, SS          -18.2 (3)        -11.9 (1)        +25.4
+setup on top paths, SS             +30.1            +30.8            +30.8
+hold inside, FF                    +4.3             +4.3             +4.3
+hold across the pins, FF           -8.5 (9)         +6.0             +6.0
+hold on top paths, FF              -0.6 (6)         +3.8             +3.8
+worst crossing pair, SS            82.0             54.6             54.6
+worst crossing pair, FF            44.3             47.5             47.5
+=================================  ===============  ===============  ===============
+
+Figures in ps, with failing endpoints in parentheses. Flat setup and
+hold now pass in every class. The crossing skew still fails. Taken per
+partition, the offsets of its pairs (partition register less top
+register) spread over 46 to 82 ps at SS and 43 to 51 ps at FF, and their
+centre lies 4 to 16 ps before the top's registers at SS but 12 to 22 ps
+after them at FF. A delay on a partition's clock pin shifts both corners
+the same way, so it cannot bring every pair within 30 ps. The spread
+comes from the partition's port registers (42.7 ps at SS by ``make
+measure-clock``) and from the top's registers on partition paths
+(579.8 to 631.6 ps at SS); closing it needs the port registers of both
+levels balanced to a common arrival at both corners, which neither tree
+is built for.

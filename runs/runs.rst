@@ -57,6 +57,9 @@ R33    eb70c5a  reoc_part  change ECO   --      --        --     --        335  
 R34    eb70c5a  reoc_part  change ECO   +86.9   0         +5.0   0         0    5,156     r15_top_touchup_and_change_route
 R35    4b07e58  reoc_top   touch-up     +30.1   0         +3.0   0         0    3,245     r15_top_touchup_and_change_route
 R36    623d142  reoc_part  change ECO   +81.3   0         +4.7   0         0    5,157     r15_top_touchup_and_change_route
+R37    66b39a8  reoc_top   touch-up     +30.8   0         +2.8   0         0    3,246     r16_crossing_skew_and_release
+R37b   98f0fdc  reoc_top   touch-up     +30.8   0         +2.8   0         0    3,246     r16_crossing_skew_and_release
+R38    98f0fdc  reoc_part  change ECO   +86.5   0         +4.3   0         0    5,157     r16_crossing_skew_and_release
 =====  =======  =========  ===========  ======  ========  =====  ========  ===  ========  ================================
 
 (1) from a global route of the placed database, run as a probe.

@@ -24,10 +24,10 @@ reoc_part_revb,eco_cells_changed,47
 reoc_part_revb,eco_flops_added,1
 reoc_part_revb,excepted_endpoints,0
 reoc_part_revb,exceptions,2
-reoc_part_revb,hold_slack_ns,0.004687
+reoc_part_revb,hold_slack_ns,0.00426
 reoc_part_revb,period_ns,0.9433
-reoc_part_revb,power_mw,52.8452
-reoc_part_revb,setup_slack_ns,0.08132
+reoc_part_revb,power_mw,52.8481
+reoc_part_revb,setup_slack_ns,0.086467
 reoc_part_revb,synth_cells,25282
 reoc_part_revb,timed_endpoints,33586
 reoc_part_revb,wire_length_um,254227
