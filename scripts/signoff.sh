@@ -64,11 +64,14 @@ step handoff            make --no-print-directory handoff HANDOFF_BASE=
 
 rm -f build/checks/reoc_part.v build/checks/reoc_top.v
 step scan_part          make --no-print-directory scan-part CHECKS_PART_DB=$PART_DB
-step scan_top           make --no-print-directory scan-top CHECKS_PART_DB=$PART_DB CHECKS_TOP_DB=$TOP_DB
+# The top's checks name its views, or make would build the top again on
+# the placed partition's.
+TOP_VIEWS="REOC_VIEWS=build/reoc_part/handoff"
+step scan_top           make --no-print-directory scan-top CHECKS_PART_DB=$PART_DB CHECKS_TOP_DB=$TOP_DB "$TOP_VIEWS"
 step scan_fault         make --no-print-directory scan-fault CHECKS_PART_DB=$PART_DB
 step xcheck_rtl         make --no-print-directory xcheck-rtl
 step xcheck_part        make --no-print-directory xcheck-part CHECKS_PART_DB=$PART_DB
-step xcheck_top         make --no-print-directory xcheck-top CHECKS_PART_DB=$PART_DB CHECKS_TOP_DB=$TOP_DB
+step xcheck_top         make --no-print-directory xcheck-top CHECKS_PART_DB=$PART_DB CHECKS_TOP_DB=$TOP_DB "$TOP_VIEWS"
 step xcheck_fault       make --no-print-directory xcheck-fault
 step measure            make --no-print-directory measure
 step measure_faults     make --no-print-directory measure-faults
