@@ -34,17 +34,17 @@ reoc_part_revb,wire_length_um,254227
 reoc_top,bench_compile_cycles,767
 reoc_top,bench_readout_words_per_cycle,1
 reoc_top,bench_request_latency_cycles,8
-reoc_top,cell_area_um2,2843.27
+reoc_top,cell_area_um2,2844.15
 reoc_top,core_area_um2,238826
 reoc_top,die_area_um2,239893
 reoc_top,excepted_endpoints,320
 reoc_top,exceptions,12
-reoc_top,hold_slack_ns,0.002993
+reoc_top,hold_slack_ns,0.003776
 reoc_top,max_delays_ns,0.9433
 reoc_top,multicycles,19
 reoc_top,period_ns,0.9433
-reoc_top,power_mw,439.201
-reoc_top,setup_slack_ns,0.030106
+reoc_top,power_mw,439.206
+reoc_top,setup_slack_ns,0.030815
 reoc_top,synth_cells,13961
 reoc_top,timed_endpoints,18394
-reoc_top,wire_length_um,254555
+reoc_top,wire_length_um,254574
