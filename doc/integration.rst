@@ -10,7 +10,7 @@ REOC integration notes
 ========
 
 ``reoc_top`` is delivered as one hard macro in ASAP7, 282.96 x 847.8 um
-(R24), with eight hardened ``reoc_part`` partitions inside. It takes symbol
+(R37b), with eight hardened ``reoc_part`` partitions inside. It takes symbol
 requests from FFT timing and descriptors from L1 control on its west edge,
 and drives mask words to the RE demapper on its east edge. Its function,
 ports and registers are given in the REOC interface specification, and its
@@ -18,16 +18,17 @@ design in the REOC design specification.
 
 Each partition is 249.534 x 93.96 um (R30). The eight are stacked north to
 south, carrier 0 at the south end, all R0, with channels of 11.88 um between
-them (R24).
+them (R37b).
 
-Both levels are routed, extracted and run through the sign-off command.
-The partition is signed off: the sign-off command gives SIGNOFF PASS on
-run R27 and again on run R30, which rebuilt it from an empty build folder
-and repeated R27 stage by stage. The top is signed off: the sign-off
-command gives SIGNOFF PASS on run R35, built on the routed R30
-partition's hand-off views from its synthesis on. Flat timing across the
-partition pins is not yet met (section 10). Run numbers refer to the REOC run table. Figures on
-SRAM paths rest on the kit's typical-only SRAM view and are estimates. The
+Both levels of both revisions are routed, extracted and run through the
+sign-off command. The partition of revision A gives SIGNOFF PASS on run
+R30, which rebuilt it from an empty build folder. The top of revision A,
+run R37b, is built on the routed R30 partition's hand-off views from its
+synthesis on and gives SIGNOFF PASS. Revision B's partition (R38, an ECO
+on R30) gives SIGNOFF PASS, and revision B's top (R37b with R38's views) gives
+SIGNOFF PASS. Flat timing across the partition pins passes setup and hold in
+both revisions. Run numbers refer to the REOC run table. Figures on SRAM
+paths rest on the kit's typical-only SRAM view and are estimates. The
 open items are listed in section 10.
 
 2. Instantiation
@@ -134,9 +135,14 @@ file and delays the top registers on partition paths to the mean arrival at
 the partition clock pins plus that figure, so that both ends of a path
 across a partition pin see the same clock. With a partition view that has
 no such file (the placed or the globally routed partition), the top takes
-the middle of the view's clock tree path instead. The top's hand-off has no
-port clock file yet, so the chip can take the top's mean arrival only from
-a timing run on the top's netlist and SPEF with its hand-off constraints.
+the middle of the view's clock tree path instead. The top's routed ECO
+then adds zero to two BUFx2 stages ahead of each partition's clock pin
+(carriers 0 to 7: 1, 1, 2, 2, 0, 0, 1, 1), chosen from the flat timing
+of the previous top, so that the partitions' registers meet the top's.
+The top's hand-off gives the mean clock arrival at its own port
+registers in the same way (``reoc_top_port_clock_SS.txt``, ``_TT`` and
+``_FF``), one line for ``clk_core`` and one for ``pclk``, and the chip
+counts the block's port budgets from it.
 
 The following table gives the clock arrivals that the run records hold. The
 partition figures come from the flow's constraints, which drive ``clk_core``
@@ -152,14 +158,18 @@ Partition registers, min / mean / max, SS    169.8 / 230.3 / 270.3     R30
 Partition registers, min / mean / max, FF    123.7 / 176.6 / 207.4     R30
 Partition insertion, SS (limit 250)          248.6                     R30
 Partition port registers, SS (269)           205.8 to 248.6            R30
-Flat pair across a pin, SS (limit 30)        83.7                      R24
-Flat pair across a pin, FF (limit 30)        42.9                      R24
+Top port registers, ``clk_core``, mean, SS   626.6 (1,467 registers)   R37b
+Top port registers, ``clk_core``, mean, FF   407.6 (1,467 registers)   R37b
+Flat pair across a pin, SS (limit 30)        54.6                      R37b
+Flat pair across a pin, FF (limit 30)        47.5                      R37b
 ===========================================  ========================  ====
 
-R24's top was balanced to the partition's port registers plus a 36 ps
-routing allowance. Its worst pair is a top register against a partition
-port register. The partition's port registers themselves spread by 42.7
-ps at SS (R30).
+The worst flat pair is a top register against a partition port register.
+The pairs of one partition spread over 46 to 82 ps at SS and 43 to 51 ps
+at FF, because the partition's port registers themselves spread by 42.7
+ps at SS (R30) and the top's registers on partition paths by 52 ps, and
+the partitions' registers fall before the top's at SS and after them at
+FF. Setup and hold across the pins are met in flat timing (section 5).
 
 3.2 APB
 -------
@@ -205,10 +215,14 @@ not change a block input earlier than the clock edge and may not depend on a
 block output before it. Inputs are characterized with a
 ``BUFx2_ASAP7_75t_L`` driver and outputs with a 10 fF load, which the chip's
 drivers and loads must not exceed. With these budgets the routed top of
-R35 meets setup at SS by +30.1 ps and hold at FF by +3.0 ps in its sign-off
+R37b meets setup at SS by +30.8 ps and hold at FF by +2.8 ps in its sign-off
 run, timed on extracted parasitics and the routed R30 partition's views.
-Flat timing across the partition pins reads -18.2 ps of setup and -8.5 ps
-of hold (section 10).
+Flat timing with all eight copies of R30, each with its own SPEF, meets
+setup at SS by +25.4 ps and hold at FF by +6.0 ps across the partition
+pins. The partition's Liberty view carries no derate and starts its arcs
+at its own input slew, so the top's timing reads paths into a partition
+pin up to 48 ps better than flat timing does (R35), and the top's flow
+holds those paths to 50 ps more setup margin than the others.
 
 ``rst_core_n`` and ``presetn`` are asynchronous inputs. The block bounds their
 paths inside, and the chip must only deliver them free of glitches.
@@ -281,15 +295,15 @@ last runs that measured it.
 =========================================  ===========  ====
 Level                                      Power (mW)   Run
 =========================================  ===========  ====
-``reoc_part``, one partition               53.1         R27
-``reoc_top`` with its eight partitions     439.2        R35
+``reoc_part``, one partition               53.1         R30
+``reoc_top`` with its eight partitions     439.2        R37b
 =========================================  ===========  ====
 
 For IR each ``fakeram_256x128`` macro is taken at 4.5 mW and each
 ``fakeram_256x64`` at 2.5 mW, 184 mW for the 48 macros. The drop meets
 its limit at both levels in sign-off: 0.54% on the partition's worst rail
-(R27 and R30, limit 0.8%), and 0.98% on VDD and 1.62% on VSS at the top's
-bumps (R24, R32 and R35, limit 2.2%). See also the drop estimates of the top's grids in the REOC design
+(R30, limit 0.8%; 0.53% for revision B's R38), and 0.98% on VDD and 1.62%
+on VSS at the top's bumps (R37b, limit 2.2%). See also the drop estimates of the top's grids in the REOC design
 specification, section 9.1.
 
 7.2 Grid and bumps
@@ -341,7 +355,7 @@ Timing       Liberty  ``reoc_top``, ``reoc_part``  one file per corner, SS, TT, 
 Netlist      Verilog  ``reoc_top``, ``reoc_part``  routed, the level's ECO included
 Parasitics   SPEF     ``reoc_top``, ``reoc_part``  one file per corner, one RC set
 Constraints  SDC      ``reoc_top``, ``reoc_part``  ``func``, ``shift``, port budgets
-Port clock   text     ``reoc_part``                one file per corner
+Port clock   text     ``reoc_top``, ``reoc_part``  one file per corner
 ===========  =======  ===========================  ==================================
 
 The top's netlist holds each partition as an instance of ``reoc_part``,
@@ -374,15 +388,15 @@ synthesis on, merges the partition's GDS, and writes the top's views. The
 partition's placed views (``build/reoc_part/views``, for continuous
 integration) and its views at global route (``build/reoc_part/views_grt``)
 have no routed wires and are not hand-off views. ``make signoff`` runs both
-targets before the sign-off command, for revision A only.
+targets, and those of revision B, before the sign-off command.
 
 ``make handoff`` collects the views of both levels in both revisions into
 ``build/handoff/reva`` and ``build/handoff/revb``, one folder a level. With
 them it copies, from that level's whole sign-off run, the setup report at
 SS and the hold report at FF of both modes, the IR log of each rail and the
-run's report with its verdict. It refuses a sign-off run
-when a build file that the run read has changed since. The port clock files
-stay in the partition's hand-off folder.
+run's report with its verdict, and the level's port clock files. It
+refuses a sign-off run when a build file that the run read has changed
+since.
 
 8.3 Revisions
 -------------
@@ -421,26 +435,28 @@ The register joins the nearest chain link on its leaf with an inverter
 after it, so every chain keeps its polarity. The cone reads each port
 behind a buffer: the base's input buffer where the base reads the port,
 and a new buffer beside the pin of ``req_start`` and ``req_length``, which
-the base leaves unread. Only the new cells are legalized. Every signal
-wire then comes off and the partition is routed again on its guides
-(``ECO_WIRES=all``), as in the base's own ECO stage: with the wires of
-untouched nets kept, the router left markers that it did not clear on the
-R27 and R30 partitions (runs R29, R31 and R33), so kept wires are an open
-item of the ECO. ``make revb-eco`` then streams the GDS, counts the cells
-added or moved against the limits of 200 cells and four flops, failing
-above them, and reports timing at SS and FF.
+the base leaves unread. Only the new cells are legalized. Every routed
+net that the ECO does not change is then held as special wires, which the
+router cannot move, while the changed nets are routed, and gets its own
+wire back afterwards, checked unchanged (``eco/keep_wires.tcl``,
+``REVB_ECO_WIRES=special``). Held nets with M1 or M2 shapes over a new
+cell are routed with the changed ones. ``make revb-eco`` then streams the
+GDS, counts the cells added or moved against the limits of 200 cells and
+four flops, failing above them, and reports timing at SS and FF.
 
 The revision B top keeps the base top's netlist, database and SPEF. Its
 GDS is the base top's with the ``reoc_part`` cell replaced by the ECO
 partition's, and its Liberty views are written again, because their arcs
-run through the partition.
+run through the partition. Its sign-off run compares the database with
+the base top's, written as DEF, under ``[frozen]``.
 
 Revision B's testbench, coverage and mutants pass on both levels (run
-record "R18 to R21", section 6). On the R30 partition the ECO of run R36
-(run record "R32 to R36", section 6) adds 47 cells and one flop (156
-cells added, moved or resized with fill), routes to 0 markers, and its
-whole sign-off run gives SIGNOFF PASS, equivalence to the patched RTL and
-the frozen base included. Revision B's top has not been signed off.
+record "R18 to R21", section 6). On the R30 partition the ECO of run R38
+(run record "R37 and on", section 4) adds 47 cells and one flop (156
+cells added, moved or resized with fill), keeps the wires of all but 18
+of the 29,826 routed nets, routes to 0 markers, and is proved equivalent
+to the patched RTL. Its whole sign-off run gives SIGNOFF PASS, and that of
+revision B's top SIGNOFF PASS.
 
 9. Test
 =======
@@ -485,19 +501,18 @@ before the next rising edge.
 10. Open items
 ==============
 
-Both levels of revision A give SIGNOFF PASS (R30, R35), and so does
-revision B's partition (R36). The own checks that miss stand in
-``signoff/pending`` with their latest figure and the run that gave it,
-and that list, not this document, is kept current.
+Both levels of both revisions give SIGNOFF PASS: revision A on R30 and
+R37b, revision B on R38 and R37b with R38's views. The own checks that
+miss stand in ``signoff/pending`` with their latest figure and the run
+that gave it, and that list, not this document, is kept current.
 
 The following items concern integration directly and are not sign-off
 items.
 
-- The top's hand-off gives no mean clock arrival at the top's port registers
-  (section 3.1).
-- Flat timing across the partition pins: -18.2 ps of setup at SS and
-  -8.5 ps of hold at FF (R35 with eight copies of R30), with the top's
-  port registers clocked later than the partitions' port registers.
-- Revision B's top sign-off and ``make handoff`` have no run record yet.
-- The change-order ECO routes the whole partition again; kept wires of
-  untouched nets are not achieved (section 8.3).
+- The crossing skew between the levels: the worst register pair across a
+  partition pin is 54.6 ps apart at SS and 47.5 ps at FF (R37b with eight
+  copies of R30), against 30 ps (section 3.1). Setup and hold across the
+  pins are met.
+- The partition's port registers spread by 42.7 ps at SS against 30 ps.
+- The top's routed ECO routes every signal net again. Only the change
+  ECO keeps the wires of untouched nets (section 8.3).

@@ -52,17 +52,16 @@ parasitics of the routed databases.
 =========================================  ==============  ===========================  ===========
 Figure                                     Target          Measured                     Source
 =========================================  ==============  ===========================  ===========
-``clk_core`` setup at SS, partition        WNS >= 0        +86.5 ps (sign-off)          R22
-``clk_core`` hold at FF, partition         WNS >= 0        -0.2 ps on one SRAM input    R22
-                                                           (sign-off)
-``clk_core`` setup at SS, top              WNS >= 0        +45.4 ps (flow SDC)          R24
+``clk_core`` setup at SS, partition        WNS >= 0        +86.5 ps (sign-off)          R30
+``clk_core`` hold at FF, partition         WNS >= 0        +4.3 ps (sign-off)           R30
+``clk_core`` setup at SS, top              WNS >= 0        +30.8 ps (sign-off)          R37b
+``clk_core`` hold at FF, top               WNS >= 0        +3.8 ps (sign-off)           R37b
 Request latency, top pins to top pins      9 cycles        8 cycles                     workload
 Compile of a twelve-pattern slot           799 cycles      767 cycles                   workload
 Readout rate per carrier                   1 word/cycle    1.000 word/cycle             workload
-Cells of one partition                     about 27,000    25,189 synthesized,          R22
+Cells of one partition                     about 27,000    25,189 synthesized,          R30
                                                            29,130 routed
-Cells of the top's own logic               about 12,000    19,974 routed, about 4,700   R24
-                                                           of them hold buffers
+Cells of the top's own logic               about 12,000    20,173 routed                R37b
 =========================================  ==============  ===========================  ===========
 
 With the eight partitions, about 253,000 cells are routed against the
@@ -631,6 +630,18 @@ plus the insertion of the partition's view. On the routed top of run R13
 the partition pins arrive at 466 to 495 ps at SS and those registers at
 575 to 645 ps, 123 ps after the pins on average against the view's 177 ps,
 which leaves hold misses at the partition pins.
+
+The routed top's ECO then puts zero to two ``BUFx2`` stages ahead of each
+partition pin's tap driver (carriers 0 to 7: 1, 1, 2, 2, 0, 0, 1, 1), so
+that the partitions' registers meet the top's in flat timing. The counts
+come from the flat timing of run R35, which clocked the top's registers
+on partition paths 35 ps after the partitions' port registers at SS and
+level with them at FF, with the clock at the partition pins between 373
+and 418 ps. On run R37b flat setup and hold across the pins are met, and the
+worst register pair across a pin is 54.6 ps apart at SS and 47.5 ps at
+FF. The pairs of one partition spread over 46 to 82 ps, and their centre
+moves by 20 to 35 ps between SS and FF, so the 30 ps target is not met
+by any delay on the pins.
 
 The partition's tree is built in three parts. Each of the 110 clock gates
 of the RTL is cloned, before the tree is built, into gates that each drive

@@ -210,3 +210,87 @@ measure-clock``) and from the top's registers on partition paths
 (579.8 to 631.6 ps at SS); closing it needs the port registers of both
 levels balanced to a common arrival at both corners, which neither tree
 is built for.
+
+6. The top's ECO with kept wires (trial)
+========================================
+
+The top's routed ECO still routes every signal net again. As a trial
+outside the flow, a copy of ``flow/lib/eco_repair.tcl`` ran R37's ECO
+(the same 366 new or resized cells) and then, in place of the whole
+reroute, took the wires off only the 2,730 nets that the ECO changed or
+that lie beside a new or moved cell, and routed them with every other
+net held as special wires (``eco/keep_wires.tcl``). The committed
+script stopped at once on the top: its wires carry the decoder's
+SHORT opcode, which the partition's do not, so the trial used a copy
+that reads SHORT like a junction and draws nothing for a virtual wire.
+
+================================  ===================  ===================
+Figure                            R37 (every wire)     trial (kept wires)
+================================  ===================  ===================
+nets routed                       22,075               2,944
+nets with their own wire kept     0                    19,130
+markers by iteration              4,569 / 536 / 322    4,188 / 773 / 539 /
+                                  / 4 / 0              19 / 3 / 3 / 0
+detailed route time               71 min, 8 threads    55 min, 4 threads
+setup at SS after the ECO         +7.0 ps              -6.6 ps
+hold at FF after the ECO          -0.9 ps              -7.2 ps
+================================  ===================  ===================
+
+The 214 nets beyond the 2,730 are held nets with M1 or M2 shapes over a
+cell that the script took for new, because every one of its signal pins
+is on a net being routed. With the new cells' nets and their
+neighbours rerouted on their own, setup and hold after the ECO came out
+7 and 6 ps worse than with the whole reroute, and the touch-up would
+have had to mend both. The trial was not carried to the touch-up,
+fill and sign-off, and the flow keeps the whole reroute. Its logs are
+not committed.
+
+7. Sign-off runs and own checks of the release
+==============================================
+
+Each level's whole sign-off run, with ``--record`` (excerpts
+``r37b_reoc_top_signoff.txt``, ``r38_reoc_part_revb_signoff.txt`` and
+``r38_reoc_top_revb_signoff.txt``):
+
+==================  =========  ============  =========  =========  ===============  =================
+Level               Revision   Run           Setup SS   Hold FF    IR, worst rail   Verdict
+==================  =========  ============  =========  =========  ===============  =================
+``reoc_part``       A          R30           +86.5 ps   +4.3 ps    0.54%            SIGNOFF PASS
+``reoc_top``        A          R37b          +30.8 ps   +3.8 ps    1.62%            SIGNOFF PASS
+``reoc_part``       B          R38           +86.5 ps   +4.3 ps    0.53%            SIGNOFF PASS
+``reoc_top``        B          R37b, R38     +30.8 ps   +3.8 ps    1.61%            SIGNOFF PASS
+==================  =========  ============  =========  =========  ===============  =================
+
+R30's run is the one of the previous record. The top's DRC took 6,876 s
+of its run. Revision B's top was first run on R35 (excerpt
+``r35_reoc_top_revb_signoff.txt``): every group passed but ``frozen``,
+which refused a start that is the layout under check, so the revision
+B top's frozen start is now the base top's database written as DEF.
+
+The own checks of the release:
+
+==========================================  ==========================================  =========
+Check                                       Result                                      Run
+==========================================  ==========================================  =========
+scan shift, routed partition, revision B    4 chains, 7,606 flops, PASS                 R38
+scan shift, routed top with partitions      34 chains, 64,449 flops, PASS               R37b, R30
+four-state reset, routed top netlist        no unknown control output, PASS             R37b, R30
+request latency, revision A and B           8 cycles against 9, PASS                    R37b, R38
+utilization, SLVT share, channels           52.45%, 2.99%, 11.88 um, PASS               R30, R37b
+partition clock insertion                   248.6 ps against 250, PASS                  R30
+partition port-register skew                42.7 ps against 30, FAIL (listed)           R30
+flat timing, revision A                     setup +25.4, hold +6.0 ps across the pins   R37b, R30
+flat timing, revision B                     setup +28.4, hold +2.9 ps across the pins   R37b, R38
+crossing skew, revision A and B             54.6 and 51.3 ps against 30, FAIL (listed)  R37b
+==========================================  ==========================================  =========
+
+``make handoff`` collected the views of both revisions into
+``build/handoff`` after these runs, and accepted each sign-off run only
+because no build file that it read had changed since. ``make signoff``
+was not run as one command: the runs above were made target by target,
+and the scan shift and four-state checks of the top were run from their
+scripts, after ``make scan-top`` without the partition's hand-off views
+had started to build the top again from synthesis on the placed
+partition's views. That run was stopped in global placement and the
+stages it had rewritten were restored from a copy of the build folder;
+``scripts/signoff.sh`` now passes the views to both steps.

@@ -68,16 +68,16 @@ R38    98f0fdc  reoc_part  change ECO   +86.5   0         +4.3   0         0    
 2. Stage reached
 ================
 
-The partition of run R27 (R22's whole-block ECO reroute with ten cells
-swapped to the regular flavour) gives SIGNOFF PASS, and R30, the same
-flow rebuilt from an empty build folder, repeats it stage by stage and
-gives SIGNOFF PASS again. The top's whole sign-off run on R32 (on the R30
-views) passed every group but the slew of one pin and the record; R35
-puts a repeater on that net and gives SIGNOFF PASS, recorded. The change-order ECO on the signed-off partition
-routes to 0 markers once every signal wire is routed again (R34); with
-kept wires it left 37 (R29, R31) and 335 (R33) markers. R34's sign-off
-failed on the port buffers of 10 ports and the record; R36 adds the
-buffers and gives SIGNOFF PASS for revision B's partition.
+The partition of run R30 (R27's flow rebuilt from an empty build folder)
+gives SIGNOFF PASS. The top of run R37b, built on R30's views, with
+delay stages on the partitions' clock pins and the touch-up's margin on
+paths into them, gives SIGNOFF PASS, and flat timing across the hierarchy
+meets setup and hold; the crossing skew between the levels stays over
+its 30 ps. The change-order ECO R38 keeps the wires of all but 18 nets,
+routes to 0 markers and gives SIGNOFF PASS for revision B's partition;
+revision B's top, R37b with R38's views, gives SIGNOFF PASS. Earlier
+change ECOs left markers with kept wires (R29, R31, R33) or routed the
+whole partition again (R34, R36).
 Figures from R10 on rest on extracted parasitics, and the SRAM paths rest
 on typical-only views and are estimates.
 

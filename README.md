@@ -12,30 +12,50 @@ distributor.
 
 ![routed partition, run R30](runs/img/reoc_part_routed.png)
 
-The partition `reoc_part` is **signed off**: `signoff run` on run R27
-(commit a0faf65), and on its rebuild from an empty build folder R30
-(commit 35d2378), gives SIGNOFF PASS, with setup +86.5 ps at SS, hold +4.3
-ps at FF, IR drop 0.54% and clock-pin slew 52.3 ps. Its last hold miss
-(0.2 ps at FF on one SRAM input in R22) was mended by a touch-up stage that
-swaps ten cells to the regular-threshold flavour, which shares their
-layout, so that no cell moves and no wire changes. The top `reoc_top` is
-**signed off** on run R35 (commit 4b07e58), built on the routed R30
-partition's views: `signoff run` gives SIGNOFF PASS with setup +30.1 ps at
-SS, hold +3.0 ps at FF, DRC, LVS, IR 0.98% on VDD and 1.62% on VSS, and
-its figures recorded in `runs/signoff.csv`. Its R32 run had missed the
-slew of one pin (330.0 ps against 320) at the end of a 150 um net, which
-R35's ECO mends with a repeater half-way along each net over the limit on
-the extraction. Flat timing across the hierarchy (-18.2 ps setup and
--8.5 ps hold across the partition pins) and the port-register skew (42.7
-ps against 30) remain open in `signoff/pending`.
+## Release 1.0
 
-Revision B (the change order) is an ECO on the routed R30 partition, and
-its partition is **signed off**: R36 (commit 623d142) adds 47 cells and
-one flop (156 cells added, moved or resized with fill, against 200), routes
-to 0 markers with every signal wire routed again, and `signoff run
-signoff/reoc_part_revb.toml` gives SIGNOFF PASS (setup +81.3 ps, hold
-+4.7 ps, equivalence to the patched RTL, the base's clock tree and
-placement frozen). Revision B's top has no sign-off run yet.
+Release 1.0 delivers both revisions of the block, each level signed off
+by `signoff run` with SIGNOFF PASS and its figures recorded in
+`runs/signoff.csv`. The layout pictures are those of the routed
+partition R30 (above) and the routed top R37b
+(`runs/img/reoc_top_routed.png`), and the record of the release's runs is
+`runs/r16_crossing_skew_and_release.rst`.
+
+| Level | Revision | Run | Layout commit | Sign-off | Setup at SS | Hold at FF | IR drop, worst rail |
+|---|---|---|---|---|---|---|---|
+| `reoc_part` | A | R30 | 35d2378 | SIGNOFF PASS | +86.5 ps | +4.3 ps | 0.54% |
+| `reoc_top` | A | R37b | 98f0fdc | SIGNOFF PASS | +30.8 ps | +3.8 ps | 1.62% |
+| `reoc_part` | B | R38 | 98f0fdc | SIGNOFF PASS | +86.5 ps | +4.3 ps | 0.53% |
+| `reoc_top` | B | R37b with R38 | 98f0fdc | SIGNOFF PASS | +30.8 ps | +3.8 ps | 1.61% |
+
+Revision A is the base design. Its partition R30 was rebuilt from an
+empty build folder and repeats R27 stage by stage. Its top R37b is built
+on R30's routed views from synthesis on, and its routed ECO puts a delay
+on each partition's clock pin, taken from the flat timing of the
+previous top (R35), so that flat timing across the hierarchy passes:
+setup +25.4 ps across the partition pins at SS and hold +6.0 ps at FF,
+with all eight copies of R30 and their own SPEF (`make flat-timing`).
+
+Revision B is the change order, which limits the rate-match override
+to the scheduled PDSCH symbols. It is a patch set in `eco/` and an ECO
+script on the routed R30 partition (R38): 47 cells and one flop added,
+156 cells added, moved or resized against a limit of 200, the wires of
+all but 18 of the 29,826 routed nets kept, 0 router markers, and the
+result proved equivalent to the patched RTL by the sign-off command.
+The top of revision B is the R37b database with R38's views and GDS in
+place of R30's.
+
+Open at this release, each in `signoff/pending` with its figure and
+cause: the crossing skew between the levels (worst register pair 54.6 ps
+at SS and 47.5 ps at FF against 30, after four attempts), the
+partition's port-register skew (42.7 ps against 30, three attempts) and
+the partition's aspect ratio (2.66:1 against about 3:1, kept because a
+3:1 die of the same area lost 70 ps of setup). `make signoff` has not
+been run as one command from a clean checkout: the release's runs were
+made target by target, and the whole command is estimated at about
+eleven hours. The top's routed ECO still routes every signal net again:
+a trial with the change ECO's kept-wire routing routed to 0 markers but
+left setup and hold about 7 ps worse, and was not carried further.
 
 RTL is frozen at commit c868e05, which differs from the RTL of runs R7 to
 R12 (commit 1c3071c) only in the order of two declarations, proved
@@ -48,22 +68,23 @@ Each figure names the run that produced it (runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Partition setup at SS | 943.3 ps, WNS >= 0 | +86.5 ps, sign-off (SIGNOFF PASS) | R27, R30 |
+| Partition setup at SS | 943.3 ps, WNS >= 0 | +86.5 ps, sign-off (SIGNOFF PASS) | R30 |
 | Partition hold at SS, TT, FF | >= 0 | sign-off: +16.9, +10.1 and +4.3 ps in both modes after the threshold-voltage touch-up (-0.2 ps at FF in R22) | R27, R30 |
-| Top setup at SS, hold at FF | >= 0 | sign-off: setup +30.1 ps, hold +3.0 ps (SIGNOFF PASS). Flat across the pins: setup -18.2 ps, hold -8.5 ps (`make flat-timing`) | R35 |
+| Top setup at SS, hold at FF | >= 0 | sign-off: setup +30.8 ps, hold +3.8 ps (SIGNOFF PASS) | R37b |
+| Flat timing across the levels | >= 0 | setup +87.3 ps inside, +25.4 ps across the pins, +30.8 ps on top paths at SS; hold +4.3, +6.0 and +3.8 ps at FF (`make flat-timing`, eight copies of R30) | R37b |
 | Compile of a twelve-pattern slot | <= 799 cycles | 767 cycles (`bench_compile_cycles`) | bench |
-| Request to mask word | <= 9 cycles | 8 cycles (bench); 8 register stages in the routed netlists (`make measure`) | bench, R35 |
+| Request to mask word | <= 9 cycles | 8 cycles (bench); 8 register stages in the routed netlists of both revisions (`make measure-latency`) | bench, R37b, R38 |
 | Readout rate | >= 1.0 word per cycle per carrier | 1.000 (`bench_readout_words_per_cycle`) | bench |
-| Partition cells | about 27,000 | 25,189 synthesized, 29,130 routed | R27 |
-| Top cells (own) | about 12,000 | 20,161 routed (flow report) | R35 |
-| Partition utilization | 52% (routed) | 52.45% (sign-off) | R27 |
+| Partition cells | about 27,000 | 25,189 synthesized, 29,130 routed (29,177 in revision B) | R30, R38 |
+| Top cells (own) | about 12,000 | 20,173 routed (flow report) | R37b |
+| Partition utilization | 52% (routed) | 52.45% (sign-off) | R30 |
 | Partition outline | about 3:1 | 249.534 x 93.96 um, 23,446 um2 (2.66:1); a 3:1 trial lost 70 ps of setup | R18, R19 |
 | Partition clock insertion | <= 250 ps | 248.6 ps to the latest sink at SS (`make measure-clock`) | R30 |
-| Skew on port paths | <= 30 ps | 42.7 ps over 269 port registers at SS (`make measure-clock`; 59.8 ps in R18); flat across the levels 82.0 ps at SS and 44.3 ps at FF | R30, R35 |
-| Top channels | <= 12 um | 11.88 um (`make measure-channels`); top die 282.96 x 847.8 um | R35 |
-| Routing layers | partition M6, top M7 | partition to M6 and top to M7, 0 router markers each | R30, R35 |
-| SLVT share | <= 25% of cells | 2.99% of the design's cells (`make measure-slvt`) | R30, R35 |
-| Static IR drop | 0.8% partition, 2.2% top | partition 0.54% on the worst rail (sign-off); top 0.98% VDD, 1.62% VSS (sign-off) | R27, R35 |
+| Skew on port paths | <= 30 ps | 42.7 ps over 269 port registers at SS (`make measure-clock`; 59.8 ps in R18); flat across the levels 54.6 ps at SS and 47.5 ps at FF (82.0 and 44.3 in R35) | R30, R37b |
+| Top channels | <= 12 um | 11.88 um (`make measure-channels`); top die 282.96 x 847.8 um | R37b |
+| Routing layers | partition M6, top M7 | partition to M6 and top to M7, 0 router markers each | R30, R37b, R38 |
+| SLVT share | <= 25% of cells | 2.99% of the design's cells (`make measure-slvt`) | R30, R37 |
+| Static IR drop | 0.8% partition, 2.2% top | partition 0.54% on the worst rail (sign-off); top 0.98% VDD, 1.62% VSS (sign-off) | R30, R37b |
 
 ## Running
 
@@ -87,26 +108,32 @@ the floorplan and scan check with its fault case; the partition's views and
 the top's synthesis; `signoff run --early` on both levels; and the scan
 shift simulation of the placed partition.
 
-`make signoff` builds both levels of both revisions from a clean
-checkout to GDS and hand-off views, then runs `signoff run` on each level
-and the own checks: scan shift and four-state simulations of the routed
-netlists, utilization, SLVT share, channel widths, clock insertion and
-skew, request latency, flat timing across the hierarchy, and the fault
-case of each; for revision B the change-order ECO on the routed base
-partition, its count and equivalence, both levels' sign-off, flat timing,
-request latency and scan shift. It takes hours and runs outside CI. The partition is routed, repaired on its routed
-database (`flow/lib/eco_repair.tcl` with `flow/reoc_part/eco_clock.tcl`,
-`ECO_HOLD=0` skips it), touched up for the last hold endpoints with its
-other wires kept (`flow/lib/touchup.tcl`) and its hand-off written first. The top is then
-built on those views from its synthesis on (`REOC_VIEWS=build/reoc_part/handoff`)
-while the partition is signed off, and the top's sign-off reads the same
-views. Its steps are also targets of their own: `make route-part`,
-`make views-route-part`, `make handoff-top REOC_VIEWS=build/reoc_part/handoff`,
-`make measure`, `make flat-timing`, `make scan-part`, `make xcheck-part`,
-`make model-cases`, `make formal`. `ECO_TOP=1` runs the top's slew and hold
-repair on the routed database. `make ir-estimate-top` gives the drop of the
-top's floorplan grid with the partitions' power alone, a design estimate
-for comparing grids.
+`make signoff` (`scripts/signoff.sh`) builds both levels of both
+revisions from a clean checkout to GDS and hand-off views, then runs
+`signoff run` on each level and the own checks: scan shift and
+four-state simulations of the routed netlists, utilization, SLVT share,
+channel widths, clock insertion and skew, request latency, flat timing
+across the hierarchy, and the fault case of each; for revision B the
+change ECO on the routed base partition, its count and equivalence,
+both levels' sign-off, flat timing, request latency and scan shift. It
+runs outside CI. From the run times of its stages it would take about
+eleven hours on this machine; it has not been run as one command.
+
+The partition is routed, repaired on its routed database
+(`flow/lib/eco_repair.tcl` with `flow/reoc_part/eco_clock.tcl`; `ECO_HOLD=0`
+skips it), touched up for its last hold endpoints with no wire changed
+(`flow/lib/touchup.tcl`), and its hand-off is written. The top is then
+built on those views from its synthesis on, and its sign-off reads the
+same views. The top's routed ECO (`ECO_TOP=1`, the default) puts
+repeaters on long nets and delay stages on the partitions' clock pins
+(`flow/reoc_top/eco_slew.tcl`, `flow/reoc_top/eco_clock_pins.tcl`), and
+its touch-up holds paths into partition pins to 50 ps more setup than
+the others (`TOUCHUP_SETUP_PIN_MARGIN`). The steps are also targets of
+their own: `make route-part`, `make views-route-part`, `make handoff-top
+REOC_VIEWS=build/reoc_part/handoff`, `make measure`, `make flat-timing`,
+`make scan-part`, `make xcheck-part`, `make model-cases`, `make formal`.
+`make ir-estimate-top` gives the drop of the top's floorplan grid with
+the partitions' power alone, for comparing grids.
 
 The change order (revision B) is a set of patches in `eco/`: the RTL
 (`eco/reoc_part_rtl.patch`), the reference model and testbench
@@ -115,11 +142,38 @@ The change order (revision B) is a set of patches in `eco/`: the RTL
 of the tree in `build/revb/tree`, and `make revb-bench` runs the
 testbench, coverage and mutants of revision B on both levels. `make
 revb-eco` runs the ECO script `eco/reoc_part_eco.tcl` on the routed
-partition (`ECO_WIRES=all`, the default, routes every signal net again;
-`ECO_WIRES=window` keeps the wires of nets away from the new cells), `make revb-eco-equiv` proves the result against the patched RTL
-with the sign-off command, and `make handoff` collects the views of both
-revisions (see Status for what has run).
-`build/` holds every result and is not committed.
+partition. By default (`REVB_ECO_WIRES=special`) every net that the ECO
+does not change keeps its wire: it is held as special wires while the
+changed nets are routed (`eco/keep_wires.tcl`). `REVB_ECO_WIRES=all`
+routes every signal net again. `make revb-eco-equiv` proves the result
+against the patched RTL with the sign-off command, `make revb-views-part`
+and `make revb-views-top` write the views of revision B, and `make
+revb-signoff-part` and `make revb-signoff-top` run its sign-off from the
+revision B tree.
+
+`make handoff` collects, after the whole sign-off run of each level, the
+hand-off views of both levels in both revisions. `build/` holds every
+result and is not committed. The following table gives the files of
+each folder `build/handoff/REV/LEVEL`, where REV is `reva` or `revb` and
+LEVEL is `reoc_part` or `reoc_top`.
+
+| File | Contents |
+|---|---|
+| `LEVEL.gds` | layout; the top's holds its partitions |
+| `LEVEL.lef` | abstract with pins, blockages and supply pins |
+| `LEVEL_SS.lib`, `_TT.lib`, `_FF.lib` | timing view, one corner a session |
+| `LEVEL.v` | routed netlist |
+| `LEVEL_SS.spef`, `_TT.spef`, `_FF.spef` | extracted parasitics |
+| `LEVEL.func.sdc`, `.shift.sdc`, `.ports.sdc` | constraints by mode and the port budgets |
+| `LEVEL_port_clock_SS.txt`, `_TT`, `_FF` | mean clock arrival at the port registers |
+| `reports/setup_func_SS.rpt`, `setup_shift_SS.rpt` | setup at SS of both modes, from the sign-off run |
+| `reports/hold_func_FF.rpt`, `hold_shift_FF.rpt` | hold at FF of both modes, from the sign-off run |
+| `reports/ir_VDD.rpt`, `ir_VSS.rpt` | static IR drop of each rail, from the sign-off run |
+| `reports/signoff.json` | the sign-off run's report with its verdict |
+
+The hand-off of release 1.0 was collected by `make handoff` from the
+sign-off runs of R30 and R37b (revision A) and of R38 and R37b with R38's
+views (revision B), whose figures are in `runs/signoff.csv`.
 
 ## Layout of the repository
 
@@ -135,31 +189,3 @@ revisions (see Status for what has run).
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `runs/` | run table, run records, layout pictures |
 | `tests/` | simulation models of the kit's macros, test cases |
-
-## Status
-
-Closed: specification, RTL of both levels at full size (`LANES` = 6), the
-self-checking testbench (twelve runs, all passing), coverage (100% of lines
-and branches on both levels, in CI), constraints by mode, placement, clock
-trees, routing and GDS of both levels, hand-off views of both, power grids
-that pass IR at both levels (R27, R32), and the partition's sign-off:
-SIGNOFF PASS on R27 (commit a0faf65) and again on R30 (commit 35d2378),
-which rebuilt the partition from an empty build folder and repeated R27
-stage by stage; its figures are recorded in `runs/signoff.csv`. The top's
-sign-off: SIGNOFF PASS on R35 (commit 4b07e58), DRC on the top's mesh
-included, with its figures recorded. Revision B's RTL, model and testbench
-patches pass the testbench, coverage and mutants on both levels (`make
-revb-bench`), and its partition, the ECO of R36 on R30, gives SIGNOFF
-PASS with its figures recorded in `runs/signoff.csv`.
-
-Open: flat timing across the partition pins (-18.2 ps setup, -8.5 ps hold, R35) and the crossing skew (82.0 ps
-at SS), the partition's port-register skew (42.7 ps against 30), the
-partition outline (2.66:1 against about 3:1): the own-check items of
-`signoff/pending`. Revision B: its top's sign-off, and the wires of
-untouched nets, which its ECO routes again (kept wires left markers in
-R29, R31 and R33). The
-hand-off of both revisions through `make handoff`, `make signoff` as one
-command from a clean checkout (about eleven hours as the stages of R30,
-R32 and R35 add up: partition 3 h, top 3.6 h, the two top sign-off runs
-about 2 h each, the own checks 0.5 h; not run as one command) and the
-release are not done.
