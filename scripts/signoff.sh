@@ -16,28 +16,37 @@ step() {
     local start=$SECONDS
     if "$@" > "$LOGS/$name.log" 2>&1; then
         echo "pass" > "$LOGS/$name.status"
-        printf 'PASS  %-22s %6d s\n' "$name" $((SECONDS - start))
+        printf 'PASS  %-22s %6d s  (at %s)\n' "$name" $((SECONDS - start)) "$(date -u +%H:%M:%S)"
     else
         echo "fail" > "$LOGS/$name.status"
-        printf 'FAIL  %-22s %6d s  (%s)\n' "$name" $((SECONDS - start)) "$LOGS/$name.log"
+        printf 'FAIL  %-22s %6d s  (at %s, %s)\n' "$name" $((SECONDS - start)) \
+            "$(date -u +%H:%M:%S)" "$LOGS/$name.log"
         tail -5 "$LOGS/$name.log" | sed 's/^/      /'
     fi
 }
 
 PART_DB=build/reoc_part/routed.odb
 TOP_DB=build/reoc_top/routed.odb
+REVB_PART_DB=build/revb/eco/reoc_part_eco.odb
+# The top's targets name the partition's hand-off views, or make would
+# build the top again on the placed partition's.
+TOP_VIEWS="REOC_VIEWS=build/reoc_part/handoff"
+
+# Three streams run side by side once the partition is routed, and three
+# once the top is: thread counts are those of each target (the layout
+# eight, the sign-off runs six or seven, the own checks four).
 
 # ----------------------------------------------------------------------
-# Layout and sign-off command
+# 1. Partition layout and hand-off views
 # ----------------------------------------------------------------------
 
-# The partition is routed and its hand-off written first. The top is
-# built on those views from its synthesis on, while the partition is
-# signed off, and its sign-off reads the same views.
-# Revision B (the change order) is the routed-database ECO on the
-# signed-off base partition, run beside the top's layout, and the frozen
-# base top with revision B's partition views in place.
 step part_layout        make --no-print-directory views-route-part
+
+# ----------------------------------------------------------------------
+# 2. Beside the top's layout: the partition's sign-off, revision B's
+#    partition (the change ECO on the routed base partition) and the
+#    own checks that read the partition alone
+# ----------------------------------------------------------------------
 
 part_chain() {
     step signoff_part       signoff run signoff/reoc_part.toml --out build/signoff/reoc_part -j 6
@@ -46,49 +55,64 @@ part_chain() {
     step revb_eco_equiv     make --no-print-directory revb-eco-equiv
     step revb_eco_fault     make --no-print-directory revb-eco-count-fault
     step revb_views_part    make --no-print-directory revb-views-part
-    step revb_signoff_part  make --no-print-directory revb-signoff-part
+    step revb_signoff_part  make --no-print-directory revb-signoff-part REVB_SIGNOFF_CORES=6
+    rm -f build/checks/reoc_part.v
+    step scan_part          make --no-print-directory scan-part CHECKS_PART_DB=$PART_DB
+    step scan_fault         make --no-print-directory scan-fault CHECKS_PART_DB=$PART_DB
+    step xcheck_rtl         make --no-print-directory xcheck-rtl
+    step xcheck_part        make --no-print-directory xcheck-part CHECKS_PART_DB=$PART_DB
+    step xcheck_fault       make --no-print-directory xcheck-fault
+    step revb_scan_part     make --no-print-directory scan-part CHECKS=$PWD/build/checks/revb \
+                              CHECKS_PART_DB=$REVB_PART_DB
+    step formal             make --no-print-directory formal
+    step formal_faults      make --no-print-directory formal-faults
 }
 part_chain &
 part_job=$!
-step top_layout         make --no-print-directory handoff-top REOC_VIEWS=build/reoc_part/handoff
+step top_layout         make --no-print-directory handoff-top "$TOP_VIEWS"
 wait $part_job
+
+# ----------------------------------------------------------------------
+# 3. The top's sign-off, revision B's top (the frozen base top with
+#    revision B's partition views) and the own checks across the levels
+# ----------------------------------------------------------------------
+
+top_chain_b() {
+    step revb_views_top     make --no-print-directory revb-views-top HANDOFF_BASE=
+    step revb_signoff_top   make --no-print-directory revb-signoff-top REVB_SIGNOFF_CORES=6
+}
+top_checks() {
+    rm -f build/checks/reoc_top.v
+    step scan_top           make --no-print-directory scan-top CHECKS_PART_DB=$PART_DB \
+                              CHECKS_TOP_DB=$TOP_DB "$TOP_VIEWS"
+    step xcheck_top         make --no-print-directory xcheck-top CHECKS_PART_DB=$PART_DB \
+                              CHECKS_TOP_DB=$TOP_DB "$TOP_VIEWS"
+    step measure            make --no-print-directory measure
+    step measure_faults     make --no-print-directory measure-faults
+    step flat_timing        make --no-print-directory flat-timing
+    step flat_timing_fault  make --no-print-directory flat-timing-fault
+    step revb_flat_timing   make --no-print-directory flat-timing FLAT_REPORTS=build/flat/revb \
+                              FLAT_PART_NETLIST=build/revb/reoc_part/handoff/reoc_part.v \
+                              FLAT_PART_SPEF_SS=build/revb/reoc_part/handoff/reoc_part_SS.spef \
+                              FLAT_PART_SPEF_FF=build/revb/reoc_part/handoff/reoc_part_FF.spef
+    step revb_latency       make --no-print-directory measure-latency MEASURE=build/measure/revb \
+                              MEASURE_PART_DB=$REVB_PART_DB
+}
+top_chain_b &
+revb_job=$!
+top_checks &
+checks_job=$!
 step signoff_top        signoff run signoff/reoc_top.toml -D views=build/reoc_part/handoff \
-                          --out build/signoff/reoc_top
-step revb_views_top     make --no-print-directory revb-views-top HANDOFF_BASE=
-step revb_signoff_top   make --no-print-directory revb-signoff-top
+                          --out build/signoff/reoc_top -j 7
+wait $revb_job $checks_job
+
+# ----------------------------------------------------------------------
+# 4. Hand-off of both revisions, accepted only from the runs above
+# ----------------------------------------------------------------------
+
 step handoff            make --no-print-directory handoff HANDOFF_BASE=
-
-# ----------------------------------------------------------------------
-# Own checks on the routed netlists and databases
-# ----------------------------------------------------------------------
-
-rm -f build/checks/reoc_part.v build/checks/reoc_top.v
-step scan_part          make --no-print-directory scan-part CHECKS_PART_DB=$PART_DB
-# The top's checks name its views, or make would build the top again on
-# the placed partition's.
-TOP_VIEWS="REOC_VIEWS=build/reoc_part/handoff"
-step scan_top           make --no-print-directory scan-top CHECKS_PART_DB=$PART_DB CHECKS_TOP_DB=$TOP_DB "$TOP_VIEWS"
-step scan_fault         make --no-print-directory scan-fault CHECKS_PART_DB=$PART_DB
-step xcheck_rtl         make --no-print-directory xcheck-rtl
-step xcheck_part        make --no-print-directory xcheck-part CHECKS_PART_DB=$PART_DB
-step xcheck_top         make --no-print-directory xcheck-top CHECKS_PART_DB=$PART_DB CHECKS_TOP_DB=$TOP_DB "$TOP_VIEWS"
-step xcheck_fault       make --no-print-directory xcheck-fault
-step measure            make --no-print-directory measure
-step measure_faults     make --no-print-directory measure-faults
-step flat_timing        make --no-print-directory flat-timing
-step flat_timing_fault  make --no-print-directory flat-timing-fault
-step revb_flat_timing   make --no-print-directory flat-timing FLAT_REPORTS=build/flat/revb \
-                          FLAT_PART_NETLIST=build/revb/reoc_part/handoff/reoc_part.v \
-                          FLAT_PART_SPEF_SS=build/revb/reoc_part/handoff/reoc_part_SS.spef \
-                          FLAT_PART_SPEF_FF=build/revb/reoc_part/handoff/reoc_part_FF.spef
-step revb_latency       make --no-print-directory measure-latency MEASURE=build/measure/revb \
-                          MEASURE_PART_DB=build/revb/eco/reoc_part_eco.odb
-step revb_scan_part     make --no-print-directory scan-part CHECKS=$PWD/build/checks/revb \
-                          CHECKS_PART_DB=build/revb/eco/reoc_part_eco.odb
-step formal             make --no-print-directory formal
-step formal_faults      make --no-print-directory formal-faults
 
 passed=$(grep -l pass "$LOGS"/*.status 2>/dev/null | wc -l)
 failed=$(grep -l fail "$LOGS"/*.status 2>/dev/null | wc -l)
-echo "signoff: $passed passed, $failed failed"
+echo "signoff: $passed passed, $failed failed in $SECONDS s"
 [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]

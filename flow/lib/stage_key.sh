@@ -13,6 +13,10 @@ set -euo pipefail
 key=$1
 shift
 mkdir -p "$(dirname "$key")"
+# A temporary file of this run's own, since make signoff's parallel
+# streams may compute the same key at once.
+new=$(mktemp "$key.new.XXXXXX")
+trap 'rm -f "$new"' EXIT
 
 for item in "$@"; do
   case $item in
@@ -34,10 +38,10 @@ for item in "$@"; do
       sha256sum "$item"
       ;;
   esac
-done > "$key.new"
+done > "$new"
 
-if cmp -s "$key.new" "$key"; then
-  rm "$key.new"
+if cmp -s "$new" "$key"; then
+  rm "$new"
 else
-  mv "$key.new" "$key"
+  mv "$new" "$key"
 fi
