@@ -29,7 +29,11 @@ PART_DB=build/reoc_part/routed.odb
 TOP_DB=build/reoc_top/routed.odb
 REVB_PART_DB=build/revb/eco/reoc_part_eco.odb
 # The top's targets name the partition's hand-off views, or make would
-# build the top again on the placed partition's.
+# build the top again on the placed partition's. Revision B's targets
+# also leave out the base hand-off (HANDOFF_BASE=), which the base
+# top's steps have built: without both, a revision B target rebuilt the
+# base top from synthesis on the placed views while the base top's
+# sign-off read it (release run R40).
 TOP_VIEWS="REOC_VIEWS=build/reoc_part/handoff"
 
 # Three streams run side by side once the partition is routed, and three
@@ -78,8 +82,9 @@ wait $part_job
 # ----------------------------------------------------------------------
 
 top_chain_b() {
-    step revb_views_top     make --no-print-directory revb-views-top HANDOFF_BASE=
-    step revb_signoff_top   make --no-print-directory revb-signoff-top REVB_SIGNOFF_CORES=6
+    step revb_views_top     make --no-print-directory revb-views-top HANDOFF_BASE= "$TOP_VIEWS"
+    step revb_signoff_top   make --no-print-directory revb-signoff-top HANDOFF_BASE= "$TOP_VIEWS" \
+                              REVB_SIGNOFF_CORES=6
 }
 top_checks() {
     rm -f build/checks/reoc_top.v
@@ -110,7 +115,7 @@ wait $revb_job $checks_job
 # 4. Hand-off of both revisions, accepted only from the runs above
 # ----------------------------------------------------------------------
 
-step handoff            make --no-print-directory handoff HANDOFF_BASE=
+step handoff            make --no-print-directory handoff HANDOFF_BASE= "$TOP_VIEWS"
 
 passed=$(grep -l pass "$LOGS"/*.status 2>/dev/null | wc -l)
 failed=$(grep -l fail "$LOGS"/*.status 2>/dev/null | wc -l)
