@@ -60,9 +60,24 @@ R36    623d142  reoc_part  change ECO   +81.3   0         +4.7   0         0    
 R37    66b39a8  reoc_top   touch-up     +30.8   0         +2.8   0         0    3,246     r16_crossing_skew_and_release
 R37b   98f0fdc  reoc_top   touch-up     +30.8   0         +2.8   0         0    3,246     r16_crossing_skew_and_release
 R38    98f0fdc  reoc_part  change ECO   +86.5   0         +4.3   0         0    5,157     r16_crossing_skew_and_release
+R39    a5abde2  reoc_part  Vt touch-up  +86.5   0         +4.3   0         0    5,152     r17_release_runs
+R39    a5abde2  reoc_part  change ECO   --      --        --     --        --   --        r17_release_runs
+R40    a5abde2  reoc_part  Vt touch-up  +86.5   0         +4.3   0         0    5,152     r17_release_runs
+R40    a5abde2  reoc_part  change ECO   +86.5   0         +4.3   0         0    5,157     r17_release_runs
+R40    a5abde2  reoc_top   touch-up     +40.1   0         +3.4   0         0    --        r17_release_runs (2)
+R41    db3d264  reoc_part  detail rte   --      --        --     --        --   --        r17_release_runs
 =====  =======  =========  ===========  ======  ========  =====  ========  ===  ========  ================================
 
 (1) from a global route of the placed database, run as a probe.
+
+(2) sign-off figures (setup at SS, hold at FF); the flow's own timing
+summary of R40's top was not read.
+
+Runs R39 to R41 are whole ``make signoff`` runs in a fresh clone with an
+empty build folder. R39 stopped in the top's layout with its machine,
+R40 ran to the end with revision B's top sign-off and the hand-off run
+again by hand after a fault of the script, and R41 had not finished
+when the working session ended.
 
 
 2. Stage reached

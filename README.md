@@ -14,9 +14,12 @@ distributor.
 
 ## Release 1.0
 
-Release 1.0 delivers both revisions of the block, each level signed off
-by `signoff run` with SIGNOFF PASS and its figures recorded in
-`runs/signoff.csv`. The layout pictures are those of the routed
+Release 1.0 delivers both revisions of the block. Each level of each
+revision has a whole `signoff run` with SIGNOFF PASS, its figures
+recorded in `runs/signoff.csv`. Under the requirements the block is
+not signed off: `make signoff` has not yet run to its end as one
+command with every step passing, and three of the project's own checks
+miss their limits (below). The layout pictures are those of the routed
 partition R30 (above) and the routed top R37b
 (`runs/img/reoc_top_routed.png`), and the record of the release's runs is
 `runs/r16_crossing_skew_and_release.rst`.
@@ -50,10 +53,20 @@ cause: the crossing skew between the levels (worst register pair 54.6 ps
 at SS and 47.5 ps at FF against 30, after four attempts), the
 partition's port-register skew (42.7 ps against 30, three attempts) and
 the partition's aspect ratio (2.66:1 against about 3:1, kept because a
-3:1 die of the same area lost 70 ps of setup). `make signoff` has not
-been run as one command from a clean checkout: the release's runs were
-made target by target, and the whole command is estimated at about
-eleven hours. The top's routed ECO still routes every signal net again:
+3:1 die of the same area lost 70 ps of setup).
+
+`make signoff` was run from a clean clone and an empty build folder as
+R40 (commit a5abde2, record `runs/r17_release_runs.rst`): every level
+of both revisions was built again and gave SIGNOFF PASS, but revision
+B's top sign-off and the hand-off had to be run again by hand, because
+the script then let revision B's top target rebuild the base top
+(fixed in db3d264). Its own checks missed the port-register skew, the
+crossing skew of both revisions and, new in that run, revision B's flat
+hold across the pins (-3.0 ps at FF on two request paths into partition
+7). The partition repeated R30 to the last digit; the top built from the
+committed files did not repeat R37b (sign-off setup +40.1 ps against
++30.8, hold +3.4 ps against +3.8), and the cause is not found. A run of
+the fixed script (R41) had not ended when the working session did. The top's routed ECO still routes every signal net again:
 a trial with the change ECO's kept-wire routing routed to 0 markers but
 left setup and hold about 7 ps worse, and was not carried further.
 
@@ -71,7 +84,7 @@ Each figure names the run that produced it (runs/runs.rst).
 | Partition setup at SS | 943.3 ps, WNS >= 0 | +86.5 ps, sign-off (SIGNOFF PASS) | R30 |
 | Partition hold at SS, TT, FF | >= 0 | sign-off: +16.9, +10.1 and +4.3 ps in both modes after the threshold-voltage touch-up (-0.2 ps at FF in R22) | R27, R30 |
 | Top setup at SS, hold at FF | >= 0 | sign-off: setup +30.8 ps, hold +3.8 ps (SIGNOFF PASS) | R37b |
-| Flat timing across the levels | >= 0 | setup +87.3 ps inside, +25.4 ps across the pins, +30.8 ps on top paths at SS; hold +4.3, +6.0 and +3.8 ps at FF (`make flat-timing`, eight copies of R30) | R37b |
+| Flat timing across the levels | >= 0 | setup +87.3 ps inside, +25.4 ps across the pins, +30.8 ps on top paths at SS; hold +4.3, +6.0 and +3.8 ps at FF (`make flat-timing`, eight copies of R30). Release run: revision A setup +28.6 and hold +0.2 ps across the pins; revision B hold -3.0 ps across the pins, FAIL | R37b, R40 |
 | Compile of a twelve-pattern slot | <= 799 cycles | 767 cycles (`bench_compile_cycles`) | bench |
 | Request to mask word | <= 9 cycles | 8 cycles (bench); 8 register stages in the routed netlists of both revisions (`make measure-latency`) | bench, R37b, R38 |
 | Readout rate | >= 1.0 word per cycle per carrier | 1.000 (`bench_readout_words_per_cycle`) | bench |
@@ -116,8 +129,16 @@ channel widths, clock insertion and skew, request latency, flat timing
 across the hierarchy, and the fault case of each; for revision B the
 change ECO on the routed base partition, its count and equivalence,
 both levels' sign-off, flat timing, request latency and scan shift. It
-runs outside CI. From the run times of its stages it would take about
-eleven hours on this machine; it has not been run as one command.
+runs outside CI. Once the partition is routed, its sign-off, revision
+B's partition and the partition-only checks run beside the top's
+layout; once the top is routed, its sign-off, revision B's top and the
+checks across the levels run side by side; each step prints the time
+it ended. In R40 the stages took 71 min (partition layout), 65 min
+(top layout, beside 63 min of partition steps) and 49 min (the top's
+sign-off beside the checks), about 3 h 10 min on that machine; on an
+earlier machine the partition's layout alone took 2 h 33 min. Every
+layout stage is kept by the content of its inputs, so a second `make
+signoff` in the same folder redoes only what changed or did not end.
 
 The partition is routed, repaired on its routed database
 (`flow/lib/eco_repair.tcl` with `flow/reoc_part/eco_clock.tcl`; `ECO_HOLD=0`
