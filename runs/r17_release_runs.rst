@@ -190,6 +190,6 @@ revisions, and revision B's flat hold (section 2.2).
 
 Started at 15:29:43 UTC in a fresh clone with an empty build folder,
 beside section 4's run. The working session ended while it ran, with
-the partition routed (its detailed route ended before 16:27) and its routed ECO running. Its results are not in
+its step part_layout passed in 4,492 s (at 16:44:35) and stage 2 running. Its results are not in
 this record; a later run of the same commit, or the rest of this one if
 its build folder is kept, gives them.

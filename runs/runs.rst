@@ -65,7 +65,7 @@ R39    a5abde2  reoc_part  change ECO   --      --        --     --        --   
 R40    a5abde2  reoc_part  Vt touch-up  +86.5   0         +4.3   0         0    5,152     r17_release_runs
 R40    a5abde2  reoc_part  change ECO   +86.5   0         +4.3   0         0    5,157     r17_release_runs
 R40    a5abde2  reoc_top   touch-up     +40.1   0         +3.4   0         0    --        r17_release_runs (2)
-R41    db3d264  reoc_part  detail rte   --      --        --     --        --   --        r17_release_runs
+R41    db3d264  reoc_part  Vt touch-up  --      --        --     --        --   --        r17_release_runs
 =====  =======  =========  ===========  ======  ========  =====  ========  ===  ========  ================================
 
 (1) from a global route of the placed database, run as a probe.
