@@ -65,3 +65,43 @@ foreach {carrier stages} $eco_pin_stages {
   puts [format "eco_clock_pins: %s, %d stages, arrival %.1f -> %.1f ps" $pin_name $stages $before $after]
 }
 puts "eco_clock_pins: $eco_pin_count delay stages"
+
+# ----------------------------------------------------------------------
+# Hold margin into the partitions
+# ----------------------------------------------------------------------
+
+# The top's timing reads a partition's input hold checks from its
+# Liberty view. Flat timing with all eight copies and their own SPEF
+# (make flat-timing, release run R40) found the paths across the pins
+# into partition 7 at +0.2 ps of hold at FF, where the top's sign-off,
+# which reads the views, found no hold path under +3.4 ps, and 3.2 ps
+# worse again with revision B's partition, whose routed ECO clocks the
+# capturing register later (-3.0 ps). Hold inside a block read 4 to 6
+# ps worse in flat timing than alone (signoff help closing, asap7). The ECO's hold repair
+# therefore holds the paths into the partitions to
+# REOC_ECO_PIN_HOLD_MARGIN more than the rest: the flow SDC's hold
+# uncertainty grows by it at the partitions' clock pins, which are the
+# capturing clock pins of those checks. Paths out of the partitions and
+# inside the top keep the flow SDC's margin. Only the flow sees it;
+# sign-off reads its own SDC.
+set eco_pin_hold [expr {[info exists ::env(REOC_ECO_PIN_HOLD_MARGIN)] ? $::env(REOC_ECO_PIN_HOLD_MARGIN) : 0}]
+if {$eco_pin_hold > 0} {
+  # the flow SDC's own hold uncertainty on clk_core
+  set eco_pin_channel [open $::env(REOC_FLOW_SDC)]
+  set eco_pin_sdc [read $eco_pin_channel]
+  close $eco_pin_channel
+  if {![regexp -line {^set_clock_uncertainty -hold\s+([0-9.]+)\s+\[get_clocks clk_core\]} $eco_pin_sdc -> eco_pin_base]} {
+    error "eco_clock_pins: no hold uncertainty on clk_core in $::env(REOC_FLOW_SDC)"
+  }
+  set eco_pin_pins {}
+  for {set carrier 0} {$carrier < 8} {incr carrier} {
+    set pin [get_pins -quiet "gen_carrier\[$carrier\].u_part/clk_core"]
+    if {[llength $pin] != 1} {
+      error "eco_clock_pins: no pin gen_carrier\[$carrier\].u_part/clk_core"
+    }
+    lappend eco_pin_pins $pin
+  }
+  set_clock_uncertainty -hold [expr {$eco_pin_base + $eco_pin_hold}] $eco_pin_pins
+  puts [format "eco_clock_pins: hold uncertainty %.1f ps at the partitions' clock pins (%.1f + %.1f)" \
+          [expr {$eco_pin_base + $eco_pin_hold}] $eco_pin_base $eco_pin_hold]
+}

@@ -49,7 +49,7 @@ $(TOP)/route.key: $(TOP)/global_route.key FORCE
 $(TOP)/eco.key: $(TOP)/route.key FORCE
 	@$(KEY) $@ $< flow/lib/eco_repair.tcl flow/reoc_top/eco_slew.tcl \
 	  flow/reoc_top/eco_clock_pins.tcl $(TOP_SDC) $(TOP_FINAL_VIEW_FILES) \
-	  "=$(ECO_TOP) $(ECO_TOP_HOLD_MARGIN) $(ECO_TOP_SLEW_MARGIN) $(ECO_TOP_WIRES)"
+	  "=$(ECO_TOP) $(ECO_TOP_HOLD_MARGIN) $(ECO_TOP_PIN_HOLD_MARGIN) $(ECO_TOP_SLEW_MARGIN) $(ECO_TOP_WIRES)"
 
 $(TOP)/touchup.key: $(TOP)/eco.key FORCE
 	@$(KEY) $@ $< flow/lib/touchup.tcl flow/reoc_top/touchup_setup.tcl constraints/reoc_top.func.sdc \
@@ -114,6 +114,11 @@ $(TOP)/route.done: $(TOP)/global_route.done $(TOP)/route.key
 # R35. ECO_TOP=0 passes the detailed route on unchanged.
 ECO_TOP             ?= 1
 ECO_TOP_HOLD_MARGIN ?= 5
+# More hold margin on the paths into the partitions' pins, whose checks
+# the partition's Liberty view gives (flow/reoc_top/eco_clock_pins.tcl):
+# flat timing read them up to 6.2 ps worse than the view in revision B
+# (R40), and hold inside a block 4 to 6 ps worse than alone.
+ECO_TOP_PIN_HOLD_MARGIN ?= 10
 ECO_TOP_SLEW_MARGIN ?= 20
 ECO_TOP_WIRES       ?= all
 
@@ -123,7 +128,8 @@ $(TOP)/eco.done: $(TOP)/route.done $(TOP)/eco.key
 	  $(call orfs,reoc_top) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(DONT_USE)" \
 	    REOC_VIEWS=$(TOP_FINAL_VIEWS) run RUN_SCRIPT=$(ROOT)/flow/lib/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    REOC_FLOW_SDC=$(ROOT)/constraints/reoc_top.flow.sdc \
-	    REOC_ECO_HOLD_MARGIN=$(ECO_TOP_HOLD_MARGIN) REOC_ECO_SLEW_MARGIN=$(ECO_TOP_SLEW_MARGIN) \
+	    REOC_ECO_HOLD_MARGIN=$(ECO_TOP_HOLD_MARGIN) REOC_ECO_PIN_HOLD_MARGIN=$(ECO_TOP_PIN_HOLD_MARGIN) \
+	    REOC_ECO_SLEW_MARGIN=$(ECO_TOP_SLEW_MARGIN) \
 	    REOC_ECO_WIRES=$(ECO_TOP_WIRES) REOC_ECO_CLOCK_TCL=$(ROOT)/flow/reoc_top/eco_slew.tcl; \
 	fi
 	touch $@
