@@ -27,7 +27,10 @@ run R37b, is built on the routed R30 partition's hand-off views from its
 synthesis on and gives SIGNOFF PASS. Revision B's partition (R38, an ECO
 on R30) gives SIGNOFF PASS, and revision B's top (R37b with R38's views) gives
 SIGNOFF PASS. Flat timing across the partition pins passes setup and hold in
-both revisions. Run numbers refer to the REOC run table. Figures on SRAM
+both revisions on R37b. The top rebuilt from the committed files in one
+``make signoff`` (R40) passes its sign-off in both revisions, but its
+flat timing of revision B misses hold across the pins by 3.0 ps at FF
+(section 10). Run numbers refer to the REOC run table. Figures on SRAM
 paths rest on the kit's typical-only SRAM view and are estimates. The
 open items are listed in section 10.
 
@@ -222,7 +225,11 @@ setup at SS by +25.4 ps and hold at FF by +6.0 ps across the partition
 pins. The partition's Liberty view carries no derate and starts its arcs
 at its own input slew, so the top's timing reads paths into a partition
 pin up to 48 ps better than flat timing does (R35), and the top's flow
-holds those paths to 50 ps more setup margin than the others.
+holds those paths to 50 ps more setup margin than the others. For hold
+the view read up to 6.2 ps better than flat timing (R40, revision B), and
+the top's routed ECO repairs those paths to 10 ps more hold margin than
+the others; no top built with that margin has been timed flat yet
+(R42 ended before it).
 
 ``rst_core_n`` and ``presetn`` are asynchronous inputs. The block bounds their
 paths inside, and the chip must only deliver them free of glitches.
@@ -512,7 +519,12 @@ items.
 - The crossing skew between the levels: the worst register pair across a
   partition pin is 54.6 ps apart at SS and 47.5 ps at FF (R37b with eight
   copies of R30), against 30 ps (section 3.1). Setup and hold across the
-  pins are met.
+  pins are met on R37b.
+- Revision B's hold across the partition pins: -3.0 ps at FF into
+  partition 7 (``req_slot_num_e2[6]``) in flat timing of the top built
+  by ``make signoff`` (R40), +0.2 ps in revision A. The top's ECO now
+  holds the paths into the partitions to 10 ps more hold margin, which
+  is not yet measured.
 - The partition's port registers spread by 42.7 ps at SS against 30 ps.
 - The top's routed ECO routes every signal net again. Only the change
   ECO keeps the wires of untouched nets (section 8.3).

@@ -66,6 +66,11 @@ R40    a5abde2  reoc_part  Vt touch-up  +86.5   0         +4.3   0         0    
 R40    a5abde2  reoc_part  change ECO   +86.5   0         +4.3   0         0    5,157     r17_release_runs
 R40    a5abde2  reoc_top   touch-up     +40.1   0         +3.4   0         0    --        r17_release_runs (2)
 R41    db3d264  reoc_part  Vt touch-up  --      --        --     --        --   --        r17_release_runs
+R42    f0dd901  reoc_part  Vt touch-up  +86.5   0         +4.3   0         0    5,152     r18_release_run_r42
+R42    f0dd901  reoc_part  change ECO   +86.5   0         +4.3   0         0    5,157     r18_release_run_r42
+R42    f0dd901  reoc_top   global rte   +8.2    0         +5.1   0         --   --        r18_release_run_r42
+R42    f0dd901  reoc_top   route        --      --        --     --        0    --        r18_release_run_r42
+R42    f0dd901  reoc_top   routed ECO   --      --        +5.0   --        --   --        r18_release_run_r42 (3)
 =====  =======  =========  ===========  ======  ========  =====  ========  ===  ========  ================================
 
 (1) from a global route of the placed database, run as a probe.
@@ -73,11 +78,17 @@ R41    db3d264  reoc_part  Vt touch-up  --      --        --     --        --   
 (2) sign-off figures (setup at SS, hold at FF); the flow's own timing
 summary of R40's top was not read.
 
+(3) hold at FF after the ECO's hold repair, before its detailed route,
+from the ECO's log; the run ended before the top's later stages.
+
 Runs R39 to R41 are whole ``make signoff`` runs in a fresh clone with an
 empty build folder. R39 stopped in the top's layout with its machine,
 R40 ran to the end with revision B's top sign-off and the hand-off run
 again by hand after a fault of the script, and R41 had not finished
-when the working session ended.
+when the working session ended. R42 is a whole ``make signoff`` run as
+well, cloned at 2746280 and fast-forwarded to f0dd901 during the
+partition's layout, which that commit does not change; it ended with
+the working session in the top's layout.
 
 
 2. Stage reached

@@ -1,0 +1,118 @@
+.. ======================================================================
+.. r18_release_run_r42.rst  make signoff on a slower machine, and the
+.. top's hold margin into the partitions
+.. ======================================================================
+
+==================================================================
+R42: ``make signoff`` again, and a hold margin into the partitions
+==================================================================
+
+1. The run
+==========
+
+``make signoff`` (``scripts/signoff.sh``) in a fresh clone of commit
+2746280 with its own empty build folder, started as ``time make
+signoff`` at 18:01:03 UTC. At 19:57:54, while the partition's layout ran,
+the clone was fast-forwarded to commit f0dd901, which changes only the
+top's routed ECO (``flow/reoc_top/eco_clock_pins.tcl`` and
+``flow/reoc_top/stages.mk``, section 3). No file that the partition's
+stages read changed, and every later step reads f0dd901's files. The
+working session ended before the run did, and the run ended with it.
+
+The machine has 15 cores and 47 GB like R40's, but is slower than R39's:
+the partition's layout took 10,075 s (R39 9,183 s, R40 4,237 s), and
+every later step about twice R40's time. ``make signoff`` as a whole
+would take about nine hours on it, which is longer than a working
+session.
+
+=================  ======  ========  =============  ===========================================
+Step               Result  Time (s)  Ended (UTC)    Note
+=================  ======  ========  =============  ===========================================
+part_layout        PASS    10,075    20:48:58
+signoff_part       PASS    1,626     21:16:04       SIGNOFF PASS, figures equal to R30's
+revb_tree          PASS    75        21:17:19
+revb_eco           PASS    813       21:30:52       47 cells; 156 added, moved or resized
+revb_eco_equiv     PASS    76        21:32:08
+revb_eco_fault     PASS    27        21:32:35
+revb_views_part    PASS    287       21:37:22
+revb_signoff_part  PASS    1,839     22:08:01       SIGNOFF PASS, figures equal to R38's
+scan_part          PASS    232       22:11:53       4 chains, 7,605 flops
+scan_fault         PASS    686       22:23:19
+xcheck_rtl         PASS    16        22:23:35
+xcheck_part        PASS    18        22:23:53
+xcheck_fault       PASS    15        22:24:08
+revb_scan_part     PASS    251       22:28:19       4 chains, 7,606 flops
+formal             PASS    1,457     22:52:36
+formal_faults      PASS    540       23:01:36
+=================  ======  ========  =============  ===========================================
+
+Beside these, the top's layout had passed its global route (setup +8.2
+ps at SS, hold +5.1 ps at FF, no overflow), its detailed route (0
+markers after 4,242 / 557 / 338 / 1 / 0) and its routed ECO (section 3)
+at 23:14, and was in its touch-up when the run ended. The steps of stage
+3 (the top's sign-off, revision B's top, the checks across the levels
+and flat timing) and the hand-off did not run.
+
+The run's excerpt is ``runs/excerpts/r42_release_run.txt``.
+
+2. What repeated
+================
+
+The partition repeated R30 on a third machine: the detailed-route
+marker sequence 12,560 / 1,800 / 1,189 / 46 / 8 / 8 / 0, and sign-off
+figures equal to runs/signoff.csv to the last digit (setup +86.529 ps,
+hold +4.318 ps, 5,034.3 um2 of cells, 254,058 um of wire, 53.081 mW).
+Revision B's partition repeated R38 and R40 (setup +86.467 ps, hold
++4.260 ps, 47 cells changed, one flop added, 52.848 mW).
+
+3. Revision B's flat hold: a hold margin into the partitions
+============================================================
+
+R40's flat timing of revision B missed hold across the pins by 3.0 ps
+at FF, on ``gen_carrier[7].u_req_stage.req_slot_num_e1[6]`` into
+partition 7's ``req_slot_num_e2[6]``; revision A's worst crossing hold
+was the same path at +0.2 ps. The top's sign-off, which reads the
+partition's Liberty view, found no hold path under +3.4 ps, so flat
+timing read that path at least 3.2 ps worse than the view in revision
+A and 6.2 ps worse in revision B, whose routed ECO clocks the
+capturing register 3.2 ps later. ``signoff help closing`` (asap7) gives
+4 to 6 ps for the difference between flat timing and a block timed
+alone.
+
+The fix is in the top, which both revisions share: the top's routed ECO
+repairs hold on the paths into the partitions' pins with 10 ps more
+margin than on the rest. The flow raises the hold uncertainty at the
+eight partitions' clock pins, the capturing clock pins of those checks,
+from the flow SDC's 8 ps to 18 ps, in the ECO's hook
+(``flow/reoc_top/eco_clock_pins.tcl``, ``ECO_TOP_PIN_HOLD_MARGIN``).
+Sign-off reads its own SDC and is not changed. It is the first attempt
+on this miss.
+
+R42's top ECO (log ``5_4_eco``) put the 18 ps at the clock pins, found
+320 endpoints under the hold margin with -20.8 ps the worst
+(``gen_carrier[2].u_part/scan_in[3]``), and inserted 382 hold buffers,
+after which its worst hold at FF was +5.0 ps with no negative slack; 451
+cells were new or resized in all (R32 353, R37b 366 without the pin
+margin). Its detailed route of the whole top ended with 0 markers
+(4,206 / 538 / 285 / 8 / 0), and the flow's timing on the new
+extraction, with the 18 ps still at the partitions' clock pins, read
+setup +10.5 ps at SS and hold +3.8 ps at FF with no negative slack.
+
+4. Open
+=======
+
+- The top built with the pin hold margin has no sign-off run, no flat
+  timing of either revision and no revision B top run yet: R42 ended in
+  the top's layout. Whether the margin closes revision B's hold across
+  the pins is therefore not known, and the miss stays in
+  ``signoff/pending`` with R40's figure.
+- The extra hold buffers may cost setup on paths into the partitions,
+  which the view already reads up to 48 ps better than flat timing; the
+  touch-up's 50 ps pin margin for setup still applies after the ECO.
+  Not measured.
+- ``make signoff`` has still not run to its end as one command with
+  every step passing. On a machine like R42's it takes about nine hours.
+- The top built from the committed files did not repeat R37b in R40;
+  the cause is not found, and R42 did not reach the point of comparing.
+- The crossing skew, the partition's port-register skew and the
+  partition's aspect ratio stay as listed in ``signoff/pending``.

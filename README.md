@@ -66,7 +66,16 @@ hold across the pins (-3.0 ps at FF on two request paths into partition
 7). The partition repeated R30 to the last digit; the top built from the
 committed files did not repeat R37b (sign-off setup +40.1 ps against
 +30.8, hold +3.4 ps against +3.8), and the cause is not found. A run of
-the fixed script (R41) had not ended when the working session did. The top's routed ECO still routes every signal net again:
+the fixed script (R41) had not ended when the working session did.
+R42 (record `runs/r18_release_run_r42.rst`) ran `make signoff` again
+from a clean clone on a slower machine, with the top's routed ECO now
+holding the paths into the partitions' pins to 10 ps more hold margin
+than the rest (commit f0dd901, first attempt on revision B's flat
+hold): the partition and revision B's partition repeated R30 and R38 to
+the last digit with SIGNOFF PASS, and the top's ECO put in 382 hold
+buffers (451 cells new or resized), but the run ended with the working
+session in the top's layout, so the top built with that margin has no
+sign-off or flat timing yet. The top's routed ECO still routes every signal net again:
 a trial with the change ECO's kept-wire routing routed to 0 markers but
 left setup and hold about 7 ps worse, and was not carried further.
 
@@ -135,8 +144,10 @@ layout; once the top is routed, its sign-off, revision B's top and the
 checks across the levels run side by side; each step prints the time
 it ended. In R40 the stages took 71 min (partition layout), 65 min
 (top layout, beside 63 min of partition steps) and 49 min (the top's
-sign-off beside the checks), about 3 h 10 min on that machine; on an
-earlier machine the partition's layout alone took 2 h 33 min. Every
+sign-off beside the checks), about 3 h 10 min on that machine; on
+slower machines the partition's layout alone took 2 h 33 min (R39) and
+2 h 48 min (R42), and the whole command about nine hours, longer than a
+working session. Every
 layout stage is kept by the content of its inputs, so a second `make
 signoff` in the same folder redoes only what changed or did not end.
 
@@ -147,7 +158,10 @@ skips it), touched up for its last hold endpoints with no wire changed
 built on those views from its synthesis on, and its sign-off reads the
 same views. The top's routed ECO (`ECO_TOP=1`, the default) puts
 repeaters on long nets and delay stages on the partitions' clock pins
-(`flow/reoc_top/eco_slew.tcl`, `flow/reoc_top/eco_clock_pins.tcl`), and
+(`flow/reoc_top/eco_slew.tcl`, `flow/reoc_top/eco_clock_pins.tcl`),
+repairs hold on paths into partition pins to 10 ps more margin than
+the rest (`ECO_TOP_PIN_HOLD_MARGIN`, a larger hold uncertainty at the
+partitions' clock pins that only the flow reads), and
 its touch-up holds paths into partition pins to 50 ps more setup than
 the others (`TOUCHUP_SETUP_PIN_MARGIN`). The steps are also targets of
 their own: `make route-part`, `make views-route-part`, `make handoff-top
