@@ -228,8 +228,9 @@ pin up to 48 ps better than flat timing does (R35), and the top's flow
 holds those paths to 50 ps more setup margin than the others. For hold
 the view read up to 6.2 ps better than flat timing (R40, revision B), and
 the top's routed ECO repairs those paths to 10 ps more hold margin than
-the others; no top built with that margin has been timed flat yet
-(R42 ended before it).
+the others; flat timing of that top (R42, run by hand) read hold across
+the pins at +9.5 ps (revision A) and +6.6 ps (revision B), and the top
+has no sign-off run yet.
 
 ``rst_core_n`` and ``presetn`` are asynchronous inputs. The block bounds their
 paths inside, and the chip must only deliver them free of glitches.
@@ -523,8 +524,9 @@ items.
 - Revision B's hold across the partition pins: -3.0 ps at FF into
   partition 7 (``req_slot_num_e2[6]``) in flat timing of the top built
   by ``make signoff`` (R40), +0.2 ps in revision A. The top's ECO now
-  holds the paths into the partitions to 10 ps more hold margin, which
-  is not yet measured.
+  holds the paths into the partitions to 10 ps more hold margin: +6.6
+  ps in flat timing of R42's top, run by hand, which has no sign-off
+  run yet.
 - The partition's port registers spread by 42.7 ps at SS against 30 ps.
 - The top's routed ECO routes every signal net again. Only the change
   ECO keeps the wires of untouched nets (section 8.3).

@@ -49,9 +49,10 @@ formal_faults      PASS    540       23:01:36
 Beside these, the top's layout had passed its global route (setup +8.2
 ps at SS, hold +5.1 ps at FF, no overflow), its detailed route (0
 markers after 4,242 / 557 / 338 / 1 / 0) and its routed ECO (section 3)
-at 23:14, and was in its touch-up when the run ended. The steps of stage
-3 (the top's sign-off, revision B's top, the checks across the levels
-and flat timing) and the hand-off did not run.
+at 23:14, and ``top_layout`` passed at 23:34:58 in 9,960 s. Of stage 3
+only ``revb_views_top`` (151 s) had passed when the run ended; the
+top's sign-off, revision B's top sign-off, the checks across the levels
+and the hand-off did not end.
 
 The run's excerpt is ``runs/excerpts/r42_release_run.txt``.
 
@@ -98,14 +99,42 @@ margin). Its detailed route of the whole top ended with 0 markers
 extraction, with the 18 ps still at the partitions' clock pins, read
 setup +10.5 ps at SS and hold +3.8 ps at FF with no negative slack.
 
+3.1 Flat timing of the new top, run by hand
+-------------------------------------------
+
+The top's layout passed at 23:34:58 (9,960 s; 20,293 standard cells
+against R37b's 20,173, setup +30.3 ps at SS and hold +4.8 ps at FF in
+the flow's timing after the touch-up, 16 swaps). Ahead of the run's own
+flat-timing step, ``make flat-timing-ff FLAT_REPORTS=build/flat/probe_reva``
+and ``make flat-timing`` with revision B's partition netlist and SPEF
+(``FLAT_REPORTS=build/flat/probe_revb``) were run by hand in R42's folder
+on its routed top.
+
+=====================================  ===========  ===========
+Figure                                 R40          R42
+=====================================  ===========  ===========
+flat hold across the pins, FF          +0.2 ps      +9.5 ps
+flat hold inside, on top paths, FF     +4.3, +3.4   +4.3, +4.8 ps
+revision B flat setup across, SS       +31.7        +48.4 ps
+revision B flat setup on top paths     +40.1        +30.3 ps
+revision B flat hold across the pins   -3.0         +6.6 ps
+crossing skew, revision A, FF          53.8         55.9 ps
+crossing skew, revision B, SS          48.3         46.3 ps
+crossing skew, revision B, FF          56.7         59.0 ps
+=====================================  ===========  ===========
+
+With the margin, hold across the pins passes in flat timing in both
+revisions (+9.5 ps and +6.6 ps at FF) and setup across the pins of
+revision B rose to +48.4 ps; the crossing skew still fails in both. These
+figures come from runs by hand on R42's top, not from the command's own
+steps, and the top has no sign-off run yet.
+
 4. Open
 =======
 
-- The top built with the pin hold margin has no sign-off run, no flat
-  timing of either revision and no revision B top run yet: R42 ended in
-  the top's layout. Whether the margin closes revision B's hold across
-  the pins is therefore not known, and the miss stays in
-  ``signoff/pending`` with R40's figure.
+- The top built with the pin hold margin has no sign-off run and no
+  revision B top run yet: R42 ended before them. Its flat timing was run
+  by hand (section 3.1), not by the command.
 - The extra hold buffers may cost setup on paths into the partitions,
   which the view already reads up to 48 ps better than flat timing; the
   touch-up's 50 ps pin margin for setup still applies after the ECO.

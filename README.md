@@ -73,9 +73,10 @@ holding the paths into the partitions' pins to 10 ps more hold margin
 than the rest (commit f0dd901, first attempt on revision B's flat
 hold): the partition and revision B's partition repeated R30 and R38 to
 the last digit with SIGNOFF PASS, and the top's ECO put in 382 hold
-buffers (451 cells new or resized), but the run ended with the working
-session in the top's layout, so the top built with that margin has no
-sign-off or flat timing yet. The top's routed ECO still routes every signal net again:
+buffers (451 cells new or resized). Flat timing run by hand on that top
+gave hold across the pins +9.5 ps (revision A) and +6.6 ps (revision B)
+at FF, against +0.2 and -3.0 in R40; the run ended with the working
+session before the top's sign-off, so that top has no sign-off yet. The top's routed ECO still routes every signal net again:
 a trial with the change ECO's kept-wire routing routed to 0 markers but
 left setup and hold about 7 ps worse, and was not carried further.
 
