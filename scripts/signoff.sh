@@ -36,9 +36,11 @@ REVB_PART_DB=build/revb/eco/reoc_part_eco.odb
 # sign-off read it (release run R40).
 TOP_VIEWS="REOC_VIEWS=build/reoc_part/handoff"
 
-# Three streams run side by side once the partition is routed, and three
-# once the top is: thread counts are those of each target (the layout
-# eight, the sign-off runs six or seven, the own checks four).
+# Two streams run side by side once the partition is routed (the top's
+# layout beside the partition's sign-off and own checks), and two once
+# the top is (the own checks beside the two top sign-off runs in turn):
+# thread counts are those of each target (the layout eight, the sign-off
+# runs six or seven, the own checks four).
 
 # ----------------------------------------------------------------------
 # 1. Partition layout and hand-off views
@@ -81,11 +83,6 @@ wait $part_job
 #    revision B's partition views) and the own checks across the levels
 # ----------------------------------------------------------------------
 
-top_chain_b() {
-    step revb_views_top     make --no-print-directory revb-views-top HANDOFF_BASE= "$TOP_VIEWS"
-    step revb_signoff_top   make --no-print-directory revb-signoff-top HANDOFF_BASE= "$TOP_VIEWS" \
-                              REVB_SIGNOFF_CORES=6
-}
 top_checks() {
     rm -f build/checks/reoc_top.v
     step scan_top           make --no-print-directory scan-top CHECKS_PART_DB=$PART_DB \
@@ -103,13 +100,17 @@ top_checks() {
     step revb_latency       make --no-print-directory measure-latency MEASURE=build/measure/revb \
                               MEASURE_PART_DB=$REVB_PART_DB
 }
-top_chain_b &
-revb_job=$!
 top_checks &
 checks_job=$!
+# The two top sign-off runs go one after the other: side by side, each
+# one's routing check holds about 14 GB, and in release run R42 (47 GB)
+# the base top's was ended by the kernel's out-of-memory killer.
+step revb_views_top     make --no-print-directory revb-views-top HANDOFF_BASE= "$TOP_VIEWS"
 step signoff_top        signoff run signoff/reoc_top.toml -D views=build/reoc_part/handoff \
                           --out build/signoff/reoc_top -j 7
-wait $revb_job $checks_job
+step revb_signoff_top   make --no-print-directory revb-signoff-top HANDOFF_BASE= "$TOP_VIEWS" \
+                          REVB_SIGNOFF_CORES=6
+wait $checks_job
 
 # ----------------------------------------------------------------------
 # 4. Hand-off of both revisions, accepted only from the runs above

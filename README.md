@@ -141,9 +141,11 @@ change ECO on the routed base partition, its count and equivalence,
 both levels' sign-off, flat timing, request latency and scan shift. It
 runs outside CI. Once the partition is routed, its sign-off, revision
 B's partition and the partition-only checks run beside the top's
-layout; once the top is routed, its sign-off, revision B's top and the
-checks across the levels run side by side; each step prints the time
-it ended. In R40 the stages took 71 min (partition layout), 65 min
+layout; once the top is routed, the checks across the levels run
+beside the two top sign-off runs, which go one after the other (side
+by side, each one's routing check holds about 14 GB, and in R42 on a
+47 GB machine the base top's was ended by the out-of-memory killer);
+each step prints the time it ended. In R40 the stages took 71 min (partition layout), 65 min
 (top layout, beside 63 min of partition steps) and 49 min (the top's
 sign-off beside the checks), about 3 h 10 min on that machine; on
 slower machines the partition's layout alone took 2 h 33 min (R39) and
