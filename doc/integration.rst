@@ -10,7 +10,7 @@ REOC integration notes
 ========
 
 ``reoc_top`` is delivered as one hard macro in ASAP7, 282.96 x 847.8 um
-(R37b), with eight hardened ``reoc_part`` partitions inside. It takes symbol
+(R42), with eight hardened ``reoc_part`` partitions inside. It takes symbol
 requests from FFT timing and descriptors from L1 control on its west edge,
 and drives mask words to the RE demapper on its east edge. Its function,
 ports and registers are given in the REOC interface specification, and its
@@ -18,18 +18,18 @@ design in the REOC design specification.
 
 Each partition is 249.534 x 93.96 um (R30). The eight are stacked north to
 south, carrier 0 at the south end, all R0, with channels of 11.88 um between
-them (R37b).
+them (R42).
 
 Both levels of both revisions are routed, extracted and run through the
 sign-off command. The partition of revision A gives SIGNOFF PASS on run
-R30, which rebuilt it from an empty build folder. The top of revision A,
-run R37b, is built on the routed R30 partition's hand-off views from its
-synthesis on and gives SIGNOFF PASS. Revision B's partition (R38, an ECO
-on R30) gives SIGNOFF PASS, and revision B's top (R37b with R38's views) gives
-SIGNOFF PASS. Flat timing across the partition pins passes setup and hold in
-both revisions on R37b. The top rebuilt from the committed files in one
-``make signoff`` (R40) passes its sign-off in both revisions, but its
-flat timing of revision B misses hold across the pins by 3.0 ps at FF
+R30, which rebuilt it from an empty build folder, and on release run
+R42, which repeated it to the last digit. The top of revision A, built
+by ``make signoff`` in R42 on the routed partition's hand-off views
+from its synthesis on, gives SIGNOFF PASS. Revision B's partition (R38,
+an ECO on R30, repeated in R42) gives SIGNOFF PASS, and revision B's
+top (R42's top with revision B's partition views) gives SIGNOFF PASS.
+Flat timing across the partition pins passes setup and hold in both
+revisions on R42; the crossing skew between the levels does not
 (section 10). Run numbers refer to the REOC run table. Figures on SRAM
 paths rest on the kit's typical-only SRAM view and are estimates. The
 open items are listed in section 10.
@@ -161,10 +161,10 @@ Partition registers, min / mean / max, SS    169.8 / 230.3 / 270.3     R30
 Partition registers, min / mean / max, FF    123.7 / 176.6 / 207.4     R30
 Partition insertion, SS (limit 250)          248.6                     R30
 Partition port registers, SS (269)           205.8 to 248.6            R30
-Top port registers, ``clk_core``, mean, SS   626.6 (1,467 registers)   R37b
-Top port registers, ``clk_core``, mean, FF   407.6 (1,467 registers)   R37b
-Flat pair across a pin, SS (limit 30)        54.6                      R37b
-Flat pair across a pin, FF (limit 30)        47.5                      R37b
+Top port registers, ``clk_core``, mean, SS   625.5 (1,467 registers)   R42
+Top port registers, ``clk_core``, mean, FF   406.9 (1,467 registers)   R42
+Flat pair across a pin, SS (limit 30)        48.2                      R42
+Flat pair across a pin, FF (limit 30)        55.9                      R42
 ===========================================  ========================  ====
 
 The worst flat pair is a top register against a partition port register.
@@ -218,19 +218,18 @@ not change a block input earlier than the clock edge and may not depend on a
 block output before it. Inputs are characterized with a
 ``BUFx2_ASAP7_75t_L`` driver and outputs with a 10 fF load, which the chip's
 drivers and loads must not exceed. With these budgets the routed top of
-R37b meets setup at SS by +30.8 ps and hold at FF by +2.8 ps in its sign-off
-run, timed on extracted parasitics and the routed R30 partition's views.
-Flat timing with all eight copies of R30, each with its own SPEF, meets
-setup at SS by +25.4 ps and hold at FF by +6.0 ps across the partition
-pins. The partition's Liberty view carries no derate and starts its arcs
+R42 meets setup at SS by +30.3 ps and hold at FF by +4.1 ps in its sign-off
+run, timed on extracted parasitics and the routed partition's views.
+Flat timing with all eight partition copies, each with its own SPEF,
+meets setup at SS by +45.3 ps and hold at FF by +9.5 ps across the
+partition pins (revision B: +48.4 and +6.6 ps). The partition's Liberty view carries no derate and starts its arcs
 at its own input slew, so the top's timing reads paths into a partition
 pin up to 48 ps better than flat timing does (R35), and the top's flow
 holds those paths to 50 ps more setup margin than the others. For hold
 the view read up to 6.2 ps better than flat timing (R40, revision B), and
 the top's routed ECO repairs those paths to 10 ps more hold margin than
-the others; flat timing of that top (R42, run by hand) read hold across
-the pins at +9.5 ps (revision A) and +6.6 ps (revision B), and the top
-has no sign-off run yet.
+the others; flat timing of that top (R42) reads hold across the pins at
++9.5 ps (revision A) and +6.6 ps (revision B).
 
 ``rst_core_n`` and ``presetn`` are asynchronous inputs. The block bounds their
 paths inside, and the chip must only deliver them free of glitches.
@@ -304,14 +303,14 @@ last runs that measured it.
 Level                                      Power (mW)   Run
 =========================================  ===========  ====
 ``reoc_part``, one partition               53.1         R30
-``reoc_top`` with its eight partitions     439.2        R37b
+``reoc_top`` with its eight partitions     439.2        R42
 =========================================  ===========  ====
 
 For IR each ``fakeram_256x128`` macro is taken at 4.5 mW and each
 ``fakeram_256x64`` at 2.5 mW, 184 mW for the 48 macros. The drop meets
 its limit at both levels in sign-off: 0.54% on the partition's worst rail
 (R30, limit 0.8%; 0.53% for revision B's R38), and 0.98% on VDD and 1.62%
-on VSS at the top's bumps (R37b, limit 2.2%). See also the drop estimates of the top's grids in the REOC design
+on VSS at the top's bumps (R42, limit 2.2%; 1.61% for revision B). See also the drop estimates of the top's grids in the REOC design
 specification, section 9.1.
 
 7.2 Grid and bumps
@@ -510,7 +509,7 @@ before the next rising edge.
 ==============
 
 Both levels of both revisions give SIGNOFF PASS: revision A on R30 and
-R37b, revision B on R38 and R37b with R38's views. The own checks that
+R42, revision B on R38 and R42 with revision B's partition views. The own checks that
 miss stand in ``signoff/pending`` with their latest figure and the run
 that gave it, and that list, not this document, is kept current.
 
@@ -518,15 +517,10 @@ The following items concern integration directly and are not sign-off
 items.
 
 - The crossing skew between the levels: the worst register pair across a
-  partition pin is 54.6 ps apart at SS and 47.5 ps at FF (R37b with eight
-  copies of R30), against 30 ps (section 3.1). Setup and hold across the
-  pins are met on R37b.
-- Revision B's hold across the partition pins: -3.0 ps at FF into
-  partition 7 (``req_slot_num_e2[6]``) in flat timing of the top built
-  by ``make signoff`` (R40), +0.2 ps in revision A. The top's ECO now
-  holds the paths into the partitions to 10 ps more hold margin: +6.6
-  ps in flat timing of R42's top, run by hand, which has no sign-off
-  run yet.
+  partition pin is 48.2 ps apart at SS and 55.9 ps at FF (R42 with eight
+  partition copies; 46.3 and 59.0 ps in revision B), against 30 ps
+  (section 3.1). Setup and hold across the pins are met on R42 in both
+  revisions.
 - The partition's port registers spread by 42.7 ps at SS against 30 ps.
 - The top's routed ECO routes every signal net again. Only the change
   ECO keeps the wires of untouched nets (section 8.3).

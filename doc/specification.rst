@@ -54,14 +54,14 @@ Figure                                     Target          Measured             
 =========================================  ==============  ===========================  ===========
 ``clk_core`` setup at SS, partition        WNS >= 0        +86.5 ps (sign-off)          R30
 ``clk_core`` hold at FF, partition         WNS >= 0        +4.3 ps (sign-off)           R30
-``clk_core`` setup at SS, top              WNS >= 0        +30.8 ps (sign-off)          R37b
-``clk_core`` hold at FF, top               WNS >= 0        +3.8 ps (sign-off)           R37b
+``clk_core`` setup at SS, top              WNS >= 0        +30.3 ps (sign-off)          R42
+``clk_core`` hold at FF, top               WNS >= 0        +4.1 ps (sign-off)           R42
 Request latency, top pins to top pins      9 cycles        8 cycles                     workload
 Compile of a twelve-pattern slot           799 cycles      767 cycles                   workload
 Readout rate per carrier                   1 word/cycle    1.000 word/cycle             workload
 Cells of one partition                     about 27,000    25,189 synthesized,          R30
                                                            29,130 routed
-Cells of the top's own logic               about 12,000    20,173 routed                R37b
+Cells of the top's own logic               about 12,000    20,293 routed                R42
 =========================================  ==============  ===========================  ===========
 
 With the eight partitions, about 253,000 cells are routed against the
@@ -637,9 +637,9 @@ that the partitions' registers meet the top's in flat timing. The counts
 come from the flat timing of run R35, which clocked the top's registers
 on partition paths 35 ps after the partitions' port registers at SS and
 level with them at FF, with the clock at the partition pins between 373
-and 418 ps. On run R37b flat setup and hold across the pins are met, and the
-worst register pair across a pin is 54.6 ps apart at SS and 47.5 ps at
-FF. The pairs of one partition spread over 46 to 82 ps, and their centre
+and 418 ps. On release run R42 flat setup and hold across the pins are met in both
+revisions, and the worst register pair across a pin is 48.2 ps apart at
+SS and 55.9 ps at FF (54.6 and 47.5 on run R37b). The pairs of one partition spread over 46 to 82 ps, and their centre
 moves by 20 to 35 ps between SS and FF, so the 30 ps target is not met
 by any delay on the pins.
 

@@ -49,10 +49,64 @@ formal_faults      PASS    540       23:01:36
 Beside these, the top's layout had passed its global route (setup +8.2
 ps at SS, hold +5.1 ps at FF, no overflow), its detailed route (0
 markers after 4,242 / 557 / 338 / 1 / 0) and its routed ECO (section 3)
-at 23:14, and ``top_layout`` passed at 23:34:58 in 9,960 s. Of stage 3
-only ``revb_views_top`` (151 s) had passed when the run ended; the
-top's sign-off, revision B's top sign-off, the checks across the levels
-and the hand-off did not end.
+at 23:14, and ``top_layout`` passed at 23:34:58 in 9,960 s.
+
+=================  ======  ========  =============  ===========================================
+Stage 3, command   Result  Time (s)  Ended (UTC)    Note
+=================  ======  ========  =============  ===========================================
+top_layout         PASS    9,960     23:34:58       beside stage 2
+revb_views_top     PASS    151       23:37:29
+scan_top           PASS    688       23:46:26       34 chains
+xcheck_top         PASS    130       23:48:36
+measure            FAIL    82        23:49:58       port-register skew 42.7 ps against 30
+signoff_top        --      --        --             routing check ended by the kernel at 819 s
+revb_signoff_top   --      --        --             ended with the session
+=================  ======  ========  =============  ===========================================
+
+The top's sign-off did not fail on the design: its routing check's
+OpenROAD process (14.2 GB) was ended by the kernel's out-of-memory
+killer at 23:48:37, with revision B's top sign-off, ``scan_top`` and
+``xcheck_top`` running beside it on the 47 GB machine (``dmesg``:
+"Out of memory: Killed process ... (openroad.bin) anon-rss:14166284kB").
+The check reported "openroad exited with -9". The working session
+ended four minutes later, and the run with it.
+
+1.1 Stages 3 and 4 run again by hand
+------------------------------------
+
+In the next working session, in the same folder and clone (commit
+f0dd901, no file changed), the steps of stage 3 that had not passed and
+stage 4 were run again with the commands and arguments of
+``scripts/signoff.sh``, by a shell script outside the repository that
+repeats the script's ``step`` function. The base top's sign-off ran
+alone until its routing check had passed; revision B's top sign-off
+was then started beside it (at 01:12), and the base top's outcome was
+read from its last line. The own checks ran beside them.
+
+=================  ======  ========  =============  ===========================================
+Stages 3 and 4     Result  Time (s)  Ended (UTC)    Note
+=================  ======  ========  =============  ===========================================
+measure_faults     PASS    121       00:16:46
+flat_timing        FAIL    583       00:26:29       crossing skew 48.2 (SS), 55.9 ps (FF)
+flat_timing_fault  PASS    325       00:31:54
+revb_flat_timing   FAIL    541       00:40:55       crossing skew 46.3 (SS), 59.0 ps (FF)
+revb_latency       PASS    26        00:41:21       8 cycles against 9
+signoff_top        PASS    6,754     02:07:19       SIGNOFF PASS, record 19 of 19
+revb_signoff_top   PASS    5,828     02:49:46       SIGNOFF PASS, record 19 of 19
+handoff            PASS    11        02:49:57       both levels, both revisions
+=================  ======  ========  =============  ===========================================
+
+``scripts/signoff.sh`` now runs the two top sign-off runs one after
+the other (commit e1ca58f). On this machine R42 took 5 h 34 min to the end
+of the top's layout, and the two top sign-offs 2 h 35 min partly side
+by side (from 00:14:45 to 02:49:46), so the command as a whole comes
+to between 8 h 30 min and 9 h with them in turn, longer than a working
+session; on R40's machine it took about 3 h 10 min.
+
+Three steps fail, each on a miss listed in ``signoff/pending``: the
+partition's port-register skew (``measure``) and the crossing skew of
+both revisions (``flat_timing``, ``revb_flat_timing``). Every other
+step passed.
 
 The run's excerpt is ``runs/excerpts/r42_release_run.txt``.
 
@@ -123,25 +177,49 @@ crossing skew, revision B, SS          48.3         46.3 ps
 crossing skew, revision B, FF          56.7         59.0 ps
 =====================================  ===========  ===========
 
-With the margin, hold across the pins passes in flat timing in both
-revisions (+9.5 ps and +6.6 ps at FF) and setup across the pins of
-revision B rose to +48.4 ps; the crossing skew still fails in both. These
-figures come from runs by hand on R42's top, not from the command's own
-steps, and the top has no sign-off run yet.
+The command's own steps (``flat_timing`` and ``revb_flat_timing``,
+section 1.1) then gave the same figures: revision A setup +87.1 ps
+inside, +45.3 ps across the pins and +30.3 ps on top paths at SS (R40
++28.6 across the pins), hold +4.3, +9.5 and +4.8 ps at FF; revision B
+setup +86.4, +48.4 and +30.3 ps, hold +4.3, +6.6 and +4.8 ps. Hold
+across the pins passes in both revisions, and setup across the pins is
+16.7 ps better than in R40 in revision A, so the extra hold buffers did
+not cost setup there. The crossing skew still fails in both.
+
+3.2 The top's sign-off
+----------------------
+
+=====================================  ===========  ===========
+Figure (``signoff run``)               R37b         R42
+=====================================  ===========  ===========
+setup at SS                            +30.8 ps     +30.3 ps
+hold at FF                             +3.8 ps      +4.1 ps
+cell area                              2,844.2      2,853.5 um2
+wire length                            254,574      254,728 um
+power                                  439.2        439.2 mW
+IR drop VDD, VSS                       0.98, 1.62%  0.98, 1.62%
+revision B: setup, hold                +30.8, +3.8  +30.3, +4.1 ps
+revision B: IR drop VDD, VSS           0.98, 1.61%  0.98, 1.61%
+=====================================  ===========  ===========
+
+Both revisions' tops give SIGNOFF PASS, with 0 router markers, 0 opens
+and shorts, and no slew or capacitance miss (worst slew 291.9 ps
+against 320 at SS). Their figures lie within 2% of the recorded R37b
+figures; the top's rows of ``runs/signoff.csv`` were then written
+again from R42's database (``signoff run --only
+placement,routing,power,slack --record`` on each revision), so that the
+record is the release run's.
 
 4. Open
 =======
 
-- The top built with the pin hold margin has no sign-off run and no
-  revision B top run yet: R42 ended before them. Its flat timing was run
-  by hand (section 3.1), not by the command.
-- The extra hold buffers may cost setup on paths into the partitions,
-  which the view already reads up to 48 ps better than flat timing; the
-  touch-up's 50 ps pin margin for setup still applies after the ECO.
-  Not measured.
-- ``make signoff`` has still not run to its end as one command with
-  every step passing. On a machine like R42's it takes about nine hours.
-- The top built from the committed files did not repeat R37b in R40;
-  the cause is not found, and R42 did not reach the point of comparing.
+- ``make signoff`` has still not run to its end as one command: R42's
+  stages 3 and 4 were run again by hand after the out-of-memory stop
+  and the end of the session (section 1.1). On a machine like R42's
+  the command takes about 8 h 30 min, longer than a working session.
 - The crossing skew, the partition's port-register skew and the
   partition's aspect ratio stay as listed in ``signoff/pending``.
+- Why R40's top, built from the committed files of a5abde2, did not
+  repeat R37b is not found. R42's top, built from the committed files
+  of f0dd901 by the command, is now the release's top, so R37b is no
+  longer a figure of the release.

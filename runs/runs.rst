@@ -71,6 +71,7 @@ R42    f0dd901  reoc_part  change ECO   +86.5   0         +4.3   0         0    
 R42    f0dd901  reoc_top   global rte   +8.2    0         +5.1   0         --   --        r18_release_run_r42
 R42    f0dd901  reoc_top   route        --      --        --     --        0    --        r18_release_run_r42
 R42    f0dd901  reoc_top   routed ECO   --      --        +5.0   --        --   --        r18_release_run_r42 (3)
+R42    f0dd901  reoc_top   touch-up     +30.3   0         +4.8   0         0    --        r18_release_run_r42 (4)
 =====  =======  =========  ===========  ======  ========  =====  ========  ===  ========  ================================
 
 (1) from a global route of the placed database, run as a probe.
@@ -79,7 +80,10 @@ R42    f0dd901  reoc_top   routed ECO   --      --        +5.0   --        --   
 summary of R40's top was not read.
 
 (3) hold at FF after the ECO's hold repair, before its detailed route,
-from the ECO's log; the run ended before the top's later stages.
+from the ECO's log.
+
+(4) the flow's final timing summary; the top's sign-off read setup
++30.3 ps at SS and hold +4.1 ps at FF, SIGNOFF PASS in both revisions.
 
 Runs R39 to R41 are whole ``make signoff`` runs in a fresh clone with an
 empty build folder. R39 stopped in the top's layout with its machine,
@@ -87,23 +91,29 @@ R40 ran to the end with revision B's top sign-off and the hand-off run
 again by hand after a fault of the script, and R41 had not finished
 when the working session ended. R42 is a whole ``make signoff`` run as
 well, cloned at 2746280 and fast-forwarded to f0dd901 during the
-partition's layout, which that commit does not change; it ended with
-the working session in the top's layout.
+partition's layout, which that commit does not change. Its base top's
+sign-off was ended by the out-of-memory killer beside revision B's,
+and the session ended; its stages 3 and 4 were run again by hand in
+the next session in the same folder, and every level of both
+revisions gave SIGNOFF PASS.
 
 
 2. Stage reached
 ================
 
 The partition of run R30 (R27's flow rebuilt from an empty build folder)
-gives SIGNOFF PASS. The top of run R37b, built on R30's views, with
-delay stages on the partitions' clock pins and the touch-up's margin on
-paths into them, gives SIGNOFF PASS, and flat timing across the hierarchy
-meets setup and hold; the crossing skew between the levels stays over
-its 30 ps. The change-order ECO R38 keeps the wires of all but 18 nets,
-routes to 0 markers and gives SIGNOFF PASS for revision B's partition;
-revision B's top, R37b with R38's views, gives SIGNOFF PASS. Earlier
-change ECOs left markers with kept wires (R29, R31, R33) or routed the
-whole partition again (R34, R36).
+gives SIGNOFF PASS, and release runs R40 and R42 repeated it to the last
+digit. The top of release run R42, built by ``make signoff`` on the
+partition's routed views, with delay stages on the partitions' clock
+pins, the touch-up's margin on paths into them and 10 ps more hold
+margin into them in its routed ECO, gives SIGNOFF PASS in both
+revisions, and flat timing across the hierarchy meets setup and hold in
+both; the crossing skew between the levels stays over its 30 ps. The
+change-order ECO R38 (repeated in R40 and R42) keeps the wires of all
+but 18 nets, routes to 0 markers and gives SIGNOFF PASS for revision
+B's partition; revision B's top, R42's top with R38's views, gives
+SIGNOFF PASS. Earlier change ECOs left markers with kept wires (R29,
+R31, R33) or routed the whole partition again (R34, R36).
 Figures from R10 on rest on extracted parasitics, and the SRAM paths rest
 on typical-only views and are estimates.
 

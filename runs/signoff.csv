@@ -34,34 +34,34 @@ reoc_part_revb,wire_length_um,254227
 reoc_top,bench_compile_cycles,767
 reoc_top,bench_readout_words_per_cycle,1
 reoc_top,bench_request_latency_cycles,8
-reoc_top,cell_area_um2,2844.15
+reoc_top,cell_area_um2,2853.5
 reoc_top,core_area_um2,238826
 reoc_top,die_area_um2,239893
 reoc_top,excepted_endpoints,320
 reoc_top,exceptions,12
-reoc_top,hold_slack_ns,0.003776
+reoc_top,hold_slack_ns,0.004065
 reoc_top,max_delays_ns,0.9433
 reoc_top,multicycles,19
 reoc_top,period_ns,0.9433
-reoc_top,power_mw,439.206
-reoc_top,setup_slack_ns,0.030815
+reoc_top,power_mw,439.224
+reoc_top,setup_slack_ns,0.030278
 reoc_top,synth_cells,13961
 reoc_top,timed_endpoints,18394
-reoc_top,wire_length_um,254574
+reoc_top,wire_length_um,254728
 reoc_top_revb,bench_compile_cycles,767
 reoc_top_revb,bench_readout_words_per_cycle,1
 reoc_top_revb,bench_request_latency_cycles,8
-reoc_top_revb,cell_area_um2,2844.15
+reoc_top_revb,cell_area_um2,2853.5
 reoc_top_revb,core_area_um2,238826
 reoc_top_revb,die_area_um2,239893
 reoc_top_revb,excepted_endpoints,320
 reoc_top_revb,exceptions,12
-reoc_top_revb,hold_slack_ns,0.003776
+reoc_top_revb,hold_slack_ns,0.004065
 reoc_top_revb,max_delays_ns,0.9433
 reoc_top_revb,multicycles,19
 reoc_top_revb,period_ns,0.9433
-reoc_top_revb,power_mw,436.548
-reoc_top_revb,setup_slack_ns,0.030815
+reoc_top_revb,power_mw,436.564
+reoc_top_revb,setup_slack_ns,0.030278
 reoc_top_revb,synth_cells,13961
 reoc_top_revb,timed_endpoints,18522
-reoc_top_revb,wire_length_um,254574
+reoc_top_revb,wire_length_um,254728

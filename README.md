@@ -15,70 +15,75 @@ distributor.
 ## Release 1.0
 
 Release 1.0 delivers both revisions of the block. Each level of each
-revision has a whole `signoff run` with SIGNOFF PASS, its figures
-recorded in `runs/signoff.csv`. Under the requirements the block is
-not signed off: `make signoff` has not yet run to its end as one
-command with every step passing, and three of the project's own checks
-miss their limits (below). The layout pictures are those of the routed
-partition R30 (above) and the routed top R37b
-(`runs/img/reoc_top_routed.png`), and the record of the release's runs is
-`runs/r16_crossing_skew_and_release.rst`.
+revision has a whole `signoff run` with SIGNOFF PASS in release run
+R42 (`make signoff` from a clean clone and an empty build folder,
+commit f0dd901). The figures in `runs/signoff.csv` are R42's for the
+tops, and R30's and R38's for the partitions, which R42 repeated to the
+last digit.
+Under the requirements the block is not signed off: `make signoff` has
+not yet run to its end as one command with every step passing (R42's
+last stages were run again by hand, below), and three of the project's
+own checks miss their limits (below). The layout pictures are those of
+the routed partition R30 (above, which R42 repeated to the last digit)
+and the routed top R42 (`runs/img/reoc_top_routed.png`), and the
+record of the release run is `runs/r18_release_run_r42.rst`.
 
 | Level | Revision | Run | Layout commit | Sign-off | Setup at SS | Hold at FF | IR drop, worst rail |
 |---|---|---|---|---|---|---|---|
-| `reoc_part` | A | R30 | 35d2378 | SIGNOFF PASS | +86.5 ps | +4.3 ps | 0.54% |
-| `reoc_top` | A | R37b | 98f0fdc | SIGNOFF PASS | +30.8 ps | +3.8 ps | 1.62% |
-| `reoc_part` | B | R38 | 98f0fdc | SIGNOFF PASS | +86.5 ps | +4.3 ps | 0.53% |
-| `reoc_top` | B | R37b with R38 | 98f0fdc | SIGNOFF PASS | +30.8 ps | +3.8 ps | 1.61% |
+| `reoc_part` | A | R30, R42 | 35d2378, f0dd901 | SIGNOFF PASS | +86.5 ps | +4.3 ps | 0.54% |
+| `reoc_top` | A | R42 | f0dd901 | SIGNOFF PASS | +30.3 ps | +4.1 ps | 1.62% |
+| `reoc_part` | B | R38, R42 | 98f0fdc, f0dd901 | SIGNOFF PASS | +86.5 ps | +4.3 ps | 0.53% |
+| `reoc_top` | B | R42 | f0dd901 | SIGNOFF PASS | +30.3 ps | +4.1 ps | 1.61% |
 
-Revision A is the base design. Its partition R30 was rebuilt from an
-empty build folder and repeats R27 stage by stage. Its top R37b is built
-on R30's routed views from synthesis on, and its routed ECO puts a delay
-on each partition's clock pin, taken from the flat timing of the
-previous top (R35), so that flat timing across the hierarchy passes:
-setup +25.4 ps across the partition pins at SS and hold +6.0 ps at FF,
-with all eight copies of R30 and their own SPEF (`make flat-timing`).
+Revision A is the base design. Its partition was rebuilt from an empty
+build folder in R30, R40 and R42, each time to the same figures. Its top
+is built by `make signoff` on the routed partition's hand-off views from
+synthesis on. The top's routed ECO puts a delay on each partition's
+clock pin, taken from the flat timing of an earlier top (R35), and
+repairs hold on the paths into the partitions' pins to 10 ps more margin
+than on the rest (`ECO_TOP_PIN_HOLD_MARGIN`), since flat timing reads
+those paths up to 6 ps worse than the partition's Liberty view. Flat
+timing across the hierarchy (`make flat-timing`, all eight copies with
+their own SPEF) passes setup and hold in R42: setup +45.3 ps across the
+pins and +30.3 ps on top paths at SS, hold +9.5 ps across the pins at
+FF.
 
 Revision B is the change order, which limits the rate-match override
 to the scheduled PDSCH symbols. It is a patch set in `eco/` and an ECO
-script on the routed R30 partition (R38): 47 cells and one flop added,
-156 cells added, moved or resized against a limit of 200, the wires of
-all but 18 of the 29,826 routed nets kept, 0 router markers, and the
-result proved equivalent to the patched RTL by the sign-off command.
-The top of revision B is the R37b database with R38's views and GDS in
-place of R30's.
+script on the routed partition (R38, repeated in R40 and R42): 47 cells
+and one flop added, 156 cells added, moved or resized against a limit
+of 200, the wires of all but 18 of the 29,826 routed nets kept, 0
+router markers, and the result proved equivalent to the patched RTL by
+the sign-off command. The top of revision B is R42's top database with
+revision B's partition views and GDS in place of the base ones; its
+flat timing passes setup (+48.4 ps across the pins) and hold (+6.6 ps
+across the pins, against -3.0 in R40 before the hold margin).
 
 Open at this release, each in `signoff/pending` with its figure and
-cause: the crossing skew between the levels (worst register pair 54.6 ps
-at SS and 47.5 ps at FF against 30, after four attempts), the
+cause: the crossing skew between the levels (worst register pair 48.2
+ps at SS and 55.9 ps at FF against 30 in R42, after four attempts), the
 partition's port-register skew (42.7 ps against 30, three attempts) and
 the partition's aspect ratio (2.66:1 against about 3:1, kept because a
 3:1 die of the same area lost 70 ps of setup).
 
-`make signoff` was run from a clean clone and an empty build folder as
-R40 (commit a5abde2, record `runs/r17_release_runs.rst`): every level
-of both revisions was built again and gave SIGNOFF PASS, but revision
-B's top sign-off and the hand-off had to be run again by hand, because
-the script then let revision B's top target rebuild the base top
-(fixed in db3d264). Its own checks missed the port-register skew, the
-crossing skew of both revisions and, new in that run, revision B's flat
-hold across the pins (-3.0 ps at FF on two request paths into partition
-7). The partition repeated R30 to the last digit; the top built from the
-committed files did not repeat R37b (sign-off setup +40.1 ps against
-+30.8, hold +3.4 ps against +3.8), and the cause is not found. A run of
-the fixed script (R41) had not ended when the working session did.
-R42 (record `runs/r18_release_run_r42.rst`) ran `make signoff` again
-from a clean clone on a slower machine, with the top's routed ECO now
-holding the paths into the partitions' pins to 10 ps more hold margin
-than the rest (commit f0dd901, first attempt on revision B's flat
-hold): the partition and revision B's partition repeated R30 and R38 to
-the last digit with SIGNOFF PASS, and the top's ECO put in 382 hold
-buffers (451 cells new or resized). Flat timing run by hand on that top
-gave hold across the pins +9.5 ps (revision A) and +6.6 ps (revision B)
-at FF, against +0.2 and -3.0 in R40; the run ended with the working
-session before the top's sign-off, so that top has no sign-off yet. The top's routed ECO still routes every signal net again:
-a trial with the change ECO's kept-wire routing routed to 0 markers but
-left setup and hold about 7 ps worse, and was not carried further.
+R42 ran `make signoff` from a clean clone on a slower machine. Stages 1
+and 2 (both partitions' layout and sign-off, and the top's layout) ran
+in the command and passed. In stage 3, the base top's sign-off was
+ended by the kernel's out-of-memory killer (its routing check held 14
+GB, beside revision B's top sign-off and two own checks on a 47 GB
+machine), and the working session ended. Stages 3 and 4 were run again
+by hand in the same folder with the script's commands: both tops gave
+SIGNOFF PASS, and every own step passed but the three listed misses.
+The script now runs the two top sign-offs one after the other (commit
+e1ca58f). The earlier release run R40 (commit a5abde2, record
+`runs/r17_release_runs.rst`) had also needed revision B's top sign-off
+and the hand-off run by hand, after a fault of the script (fixed in
+db3d264). Why R40's top did not repeat the earlier top R37b (sign-off
+setup +40.1 ps against +30.8) is not found; R42's top, built from the
+committed files by the command, replaces R37b in this release. The
+top's routed ECO still routes every signal net again: a trial with the
+change ECO's kept-wire routing routed to 0 markers but left setup and
+hold about 7 ps worse, and was not carried further.
 
 RTL is frozen at commit c868e05, which differs from the RTL of runs R7 to
 R12 (commit 1c3071c) only in the order of two declarations, proved
@@ -91,23 +96,23 @@ Each figure names the run that produced it (runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Partition setup at SS | 943.3 ps, WNS >= 0 | +86.5 ps, sign-off (SIGNOFF PASS) | R30 |
+| Partition setup at SS | 943.3 ps, WNS >= 0 | +86.5 ps, sign-off (SIGNOFF PASS) | R30, R42 |
 | Partition hold at SS, TT, FF | >= 0 | sign-off: +16.9, +10.1 and +4.3 ps in both modes after the threshold-voltage touch-up (-0.2 ps at FF in R22) | R27, R30 |
-| Top setup at SS, hold at FF | >= 0 | sign-off: setup +30.8 ps, hold +3.8 ps (SIGNOFF PASS) | R37b |
-| Flat timing across the levels | >= 0 | setup +87.3 ps inside, +25.4 ps across the pins, +30.8 ps on top paths at SS; hold +4.3, +6.0 and +3.8 ps at FF (`make flat-timing`, eight copies of R30). Release run: revision A setup +28.6 and hold +0.2 ps across the pins; revision B hold -3.0 ps across the pins, FAIL | R37b, R40 |
+| Top setup at SS, hold at FF | >= 0 | sign-off: setup +30.3 ps, hold +4.1 ps (SIGNOFF PASS, both revisions) | R42 |
+| Flat timing across the levels | >= 0 | revision A: setup +87.1 ps inside, +45.3 ps across the pins, +30.3 ps on top paths at SS; hold +4.3, +9.5 and +4.8 ps at FF (`make flat-timing`, eight partition copies with their own SPEF). Revision B: setup +86.4, +48.4 and +30.3 ps; hold +4.3, +6.6 and +4.8 ps (R40: -3.0 ps across the pins) | R42 |
 | Compile of a twelve-pattern slot | <= 799 cycles | 767 cycles (`bench_compile_cycles`) | bench |
-| Request to mask word | <= 9 cycles | 8 cycles (bench); 8 register stages in the routed netlists of both revisions (`make measure-latency`) | bench, R37b, R38 |
+| Request to mask word | <= 9 cycles | 8 cycles (bench); 8 register stages in the routed netlists of both revisions (`make measure-latency`) | bench, R42 |
 | Readout rate | >= 1.0 word per cycle per carrier | 1.000 (`bench_readout_words_per_cycle`) | bench |
 | Partition cells | about 27,000 | 25,189 synthesized, 29,130 routed (29,177 in revision B) | R30, R38 |
-| Top cells (own) | about 12,000 | 20,173 routed (flow report) | R37b |
+| Top cells (own) | about 12,000 | 20,293 routed (flow report), 13,961 synthesized; 382 hold buffers in the routed ECO | R42 |
 | Partition utilization | 52% (routed) | 52.45% (sign-off) | R30 |
 | Partition outline | about 3:1 | 249.534 x 93.96 um, 23,446 um2 (2.66:1); a 3:1 trial lost 70 ps of setup | R18, R19 |
 | Partition clock insertion | <= 250 ps | 248.6 ps to the latest sink at SS (`make measure-clock`) | R30 |
-| Skew on port paths | <= 30 ps | 42.7 ps over 269 port registers at SS (`make measure-clock`; 59.8 ps in R18); flat across the levels 54.6 ps at SS and 47.5 ps at FF (82.0 and 44.3 in R35) | R30, R37b |
-| Top channels | <= 12 um | 11.88 um (`make measure-channels`); top die 282.96 x 847.8 um | R37b |
-| Routing layers | partition M6, top M7 | partition to M6 and top to M7, 0 router markers each | R30, R37b, R38 |
-| SLVT share | <= 25% of cells | 2.99% of the design's cells (`make measure-slvt`) | R30, R37 |
-| Static IR drop | 0.8% partition, 2.2% top | partition 0.54% on the worst rail (sign-off); top 0.98% VDD, 1.62% VSS (sign-off) | R30, R37b |
+| Skew on port paths | <= 30 ps | 42.7 ps over 269 port registers at SS (`make measure-clock`; 59.8 ps in R18); flat across the levels 48.2 ps at SS and 55.9 ps at FF (46.3 and 59.0 in revision B; 82.0 and 44.3 in R35) | R30, R42 |
+| Top channels | <= 12 um | 11.88 um (`make measure-channels`); top die 282.96 x 847.8 um | R42 |
+| Routing layers | partition M6, top M7 | partition to M6 and top to M7, 0 router markers each | R30, R38, R42 |
+| SLVT share | <= 25% of cells | 2.99% of the design's cells (`make measure-slvt`) | R42 |
+| Static IR drop | 0.8% partition, 2.2% top | partition 0.54% on the worst rail (sign-off); top 0.98% VDD, 1.62% VSS (sign-off; 1.61% VSS in revision B) | R30, R42 |
 
 ## Running
 
@@ -145,12 +150,14 @@ layout; once the top is routed, the checks across the levels run
 beside the two top sign-off runs, which go one after the other (side
 by side, each one's routing check holds about 14 GB, and in R42 on a
 47 GB machine the base top's was ended by the out-of-memory killer);
-each step prints the time it ended. In R40 the stages took 71 min (partition layout), 65 min
-(top layout, beside 63 min of partition steps) and 49 min (the top's
-sign-off beside the checks), about 3 h 10 min on that machine; on
-slower machines the partition's layout alone took 2 h 33 min (R39) and
-2 h 48 min (R42), and the whole command about nine hours, longer than a
-working session. Every
+each step prints the time it ended. In R40 the stages took 71 min
+(partition layout), 65 min (top layout, beside 63 min of partition
+steps) and 49 min (the top's sign-off beside the checks), about 3 h 10
+min on that machine. On a slower machine (R42) the partition's layout
+alone took 2 h 48 min, the command reached the end of the top's layout
+after 5 h 34 min, and the two top sign-offs took 2 h 35 min partly
+side by side, so the whole command takes 8 h 30 min to 9 h there,
+longer than a working session. Every
 layout stage is kept by the content of its inputs, so a second `make
 signoff` in the same folder redoes only what changed or did not end.
 
@@ -210,8 +217,8 @@ LEVEL is `reoc_part` or `reoc_top`.
 | `reports/signoff.json` | the sign-off run's report with its verdict |
 
 The hand-off of release 1.0 was collected by `make handoff` from the
-sign-off runs of R30 and R37b (revision A) and of R38 and R37b with R38's
-views (revision B), whose figures are in `runs/signoff.csv`.
+sign-off runs of release run R42 (both levels of both revisions), whose
+figures are in `runs/signoff.csv`.
 
 ## Layout of the repository
 
