@@ -72,6 +72,7 @@ R42    f0dd901  reoc_top   global rte   +8.2    0         +5.1   0         --   
 R42    f0dd901  reoc_top   route        --      --        --     --        0    --        r18_release_run_r42
 R42    f0dd901  reoc_top   routed ECO   --      --        +5.0   --        --   --        r18_release_run_r42 (3)
 R42    f0dd901  reoc_top   touch-up     +30.3   0         +4.8   0         0    --        r18_release_run_r42 (4)
+R43    2ee6923  reoc_part  route        --      --        --     --        0    --        runs.rst, section 1 (5)
 =====  =======  =========  ===========  ======  ========  =====  ========  ===  ========  ================================
 
 (1) from a global route of the placed database, run as a probe.
@@ -84,6 +85,13 @@ from the ECO's log.
 
 (4) the flow's final timing summary; the top's sign-off read setup
 +30.3 ps at SS and hold +4.1 ps at FF, SIGNOFF PASS in both revisions.
+
+(5) ``make signoff`` in a fresh clone of 2ee6923 with an empty build
+folder, started at 03:49:33 UTC on R42's machine; the partition's
+detailed route ended at 0 markers with R30's sequence (12,560 / 1,800
+/ 1,189 / 46 / 8 / 8 / 0) at about 05:35, and the run was in the
+partition's routed ECO when this row was written. It cannot end within
+the working session (section 1 of the R42 record gives the time).
 
 Runs R39 to R41 are whole ``make signoff`` runs in a fresh clone with an
 empty build folder. R39 stopped in the top's layout with its machine,
