@@ -72,7 +72,12 @@ R42    f0dd901  reoc_top   global rte   +8.2    0         +5.1   0         --   
 R42    f0dd901  reoc_top   route        --      --        --     --        0    --        r18_release_run_r42
 R42    f0dd901  reoc_top   routed ECO   --      --        +5.0   --        --   --        r18_release_run_r42 (3)
 R42    f0dd901  reoc_top   touch-up     +30.3   0         +4.8   0         0    --        r18_release_run_r42 (4)
-R43    2ee6923  reoc_part  route        --      --        --     --        0    --        runs.rst, section 1 (5)
+R43    2ee6923  reoc_part  Vt touch-up  +86.5   0         +4.3   0         0    5,152     r19_release_run_r43 (5)
+R43    2ee6923  reoc_part  change ECO   +86.5   0         +4.3   0         0    5,157     r19_release_run_r43
+R43    2ee6923  reoc_top   global rte   +8.2    0         +5.1   0         --   --        r19_release_run_r43
+R43    2ee6923  reoc_top   route        --      --        --     --        0    --        r19_release_run_r43
+R43    2ee6923  reoc_top   routed ECO   +8.4    --        -1.3   --        0    --        r19_release_run_r43 (6)
+R43    2ee6923  reoc_top   touch-up     +30.0   0         +3.4   0         0    --        r19_release_run_r43 (7)
 =====  =======  =========  ===========  ======  ========  =====  ========  ===  ========  ================================
 
 (1) from a global route of the placed database, run as a probe.
@@ -87,11 +92,18 @@ from the ECO's log.
 +30.3 ps at SS and hold +4.1 ps at FF, SIGNOFF PASS in both revisions.
 
 (5) ``make signoff`` in a fresh clone of 2ee6923 with an empty build
-folder, started at 03:49:33 UTC on R42's machine; the partition's
-detailed route ended at 0 markers with R30's sequence (12,560 / 1,800
-/ 1,189 / 46 / 8 / 8 / 0) at about 05:35, and the run was in the
-partition's routed ECO when this row was written. It cannot end within
-the working session (section 1 of the R42 record gives the time).
+folder, started at 03:49:33 UTC on R42's machine and ended with the
+working session in the partition's routed ECO; started again in the
+same folder in the next session (fast-forwarded to 9afa232, which
+changes only this table), where it went on from that ECO.
+
+(6) the routed ECO's timing after its detailed route, on the new
+extraction, with the 18 ps hold uncertainty still at the partitions'
+clock pins.
+
+(7) the touch-up's own view (setup at SS, hold at FF); the flow's
+post-route report read hold -3.1 ps at FF on 20 input-port paths, and
+flat timing +3.4 ps on top paths (record, sections 2 and 3).
 
 Runs R39 to R41 are whole ``make signoff`` runs in a fresh clone with an
 empty build folder. R39 stopped in the top's layout with its machine,
@@ -103,7 +115,12 @@ partition's layout, which that commit does not change. Its base top's
 sign-off was ended by the out-of-memory killer beside revision B's,
 and the session ended; its stages 3 and 4 were run again by hand in
 the next session in the same folder, and every level of both
-revisions gave SIGNOFF PASS.
+revisions gave SIGNOFF PASS. R43 is a whole ``make signoff`` run over
+two invocations in the same folder, the first ended with its working
+session; its partitions repeated R30 and R38 to the last digit, and its
+top, which differs from R42's in the names of 755 hold buffers from
+the clock-tree stage on, had not ended its sign-off when the session
+landed its work.
 
 
 2. Stage reached

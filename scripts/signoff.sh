@@ -38,7 +38,8 @@ TOP_VIEWS="REOC_VIEWS=build/reoc_part/handoff"
 
 # Two streams run side by side once the partition is routed (the top's
 # layout beside the partition's sign-off and own checks), and two once
-# the top is (the own checks beside the two top sign-off runs in turn):
+# the top is (the base top's sign-off beside the own checks and then
+# beside revision B's top sign-off):
 # thread counts are those of each target (the layout eight, the sign-off
 # runs six or seven, the own checks four).
 
@@ -102,15 +103,20 @@ top_checks() {
 }
 top_checks &
 checks_job=$!
-# The two top sign-off runs go one after the other: side by side, each
-# one's routing check holds about 14 GB, and in release run R42 (47 GB)
-# the base top's was ended by the kernel's out-of-memory killer.
+# Revision B's top sign-off starts once the own checks have ended, beside
+# the base top's: each one's routing check holds about 14 GB, and in
+# release run R42 (47 GB) the base top's was ended by the kernel's
+# out-of-memory killer with revision B's and two own checks beside it,
+# while the two sign-off runs alone side by side passed (R42, stage 3
+# run again).
 step revb_views_top     make --no-print-directory revb-views-top HANDOFF_BASE= "$TOP_VIEWS"
 step signoff_top        signoff run signoff/reoc_top.toml -D views=build/reoc_part/handoff \
-                          --out build/signoff/reoc_top -j 7
+                          --out build/signoff/reoc_top -j 7 &
+top_job=$!
+wait $checks_job
 step revb_signoff_top   make --no-print-directory revb-signoff-top HANDOFF_BASE= "$TOP_VIEWS" \
                           REVB_SIGNOFF_CORES=6
-wait $checks_job
+wait $top_job
 
 # ----------------------------------------------------------------------
 # 4. Hand-off of both revisions, accepted only from the runs above

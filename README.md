@@ -78,9 +78,22 @@ The script now runs the two top sign-offs one after the other (commit
 e1ca58f). The earlier release run R40 (commit a5abde2, record
 `runs/r17_release_runs.rst`) had also needed revision B's top sign-off
 and the hand-off run by hand, after a fault of the script (fixed in
-db3d264). Why R40's top did not repeat the earlier top R37b (sign-off
-setup +40.1 ps against +30.8) is not found; R42's top, built from the
-committed files by the command, replaces R37b in this release. The
+db3d264). R42's top, built from the committed files by the command,
+replaces the earlier top R37b in this release.
+
+Release run R43 (`make signoff` from a clean clone of 2ee6923, record
+`runs/r19_release_run_r43.rst`) ran on the same machine over two
+working sessions: the first ended in the partition's routed ECO, and a
+second `make signoff` in the same folder went on from there. The
+partition and revision B's partition gave SIGNOFF PASS with R30's and
+R38's figures to the last digit (the fourth time), and every own step
+up to the top's sign-off passed but the listed misses. Its top did not
+repeat R42's: the two databases are the same circuit at the same
+places up to the global route, and differ only in the names of 755
+hold buffers that the clock-tree stage inserts in another order from
+run to run; the detailed router then takes another course (4,269
+against 4,242 markers in its first pass). This is the likeliest cause
+of the earlier difference between R40's top and R37b's as well. The
 top's routed ECO still routes every signal net again: a trial with the
 change ECO's kept-wire routing routed to 0 markers but left setup and
 hold about 7 ps worse, and was not carried further.
@@ -147,17 +160,24 @@ both levels' sign-off, flat timing, request latency and scan shift. It
 runs outside CI. Once the partition is routed, its sign-off, revision
 B's partition and the partition-only checks run beside the top's
 layout; once the top is routed, the checks across the levels run
-beside the two top sign-off runs, which go one after the other (side
-by side, each one's routing check holds about 14 GB, and in R42 on a
-47 GB machine the base top's was ended by the out-of-memory killer);
-each step prints the time it ended. In R40 the stages took 71 min
+beside the base top's sign-off, and revision B's top sign-off starts
+beside it when they have ended (each sign-off's routing check holds
+about 14 GB; in R42 on a 47 GB machine the base top's was ended by the
+out-of-memory killer with revision B's and two checks beside it, while
+the two sign-off runs alone side by side passed); each step prints the
+time it ended. In R40 the stages took 71 min
 (partition layout), 65 min (top layout, beside 63 min of partition
 steps) and 49 min (the top's sign-off beside the checks), about 3 h 10
 min on that machine. On a slower machine (R42) the partition's layout
 alone took 2 h 48 min, the command reached the end of the top's layout
 after 5 h 34 min, and the two top sign-offs took 2 h 35 min partly
 side by side, so the whole command takes 8 h 30 min to 9 h there,
-longer than a working session. Every
+longer than a working session; in R43 on the same machine the top's
+layout alone took 3 h 02 min. The script now starts revision B's top
+sign-off beside the base top's once the own checks have ended, which
+on R43's times brings the command to about 8 h 15 min on that machine
+(9 h 15 min with the two one after the other); the new order has not
+yet run. Every
 layout stage is kept by the content of its inputs, so a second `make
 signoff` in the same folder redoes only what changed or did not end.
 
