@@ -375,9 +375,14 @@ set flop [eco::cell SDFHx1_ASAP7_75t_L {req_pdsch_e2$_DFF_P_} $flop_xy]
 set window_n [eco::net eco_net_pdsch_e2_n]
 [$flop findITerm QN] connect $window_n
 
-# Clock from the nearest leaf buffer that drives registers directly.
-# Leaves that drive only clock gates are left out.
-set leaf ""
+# Clock from a leaf buffer that drives registers directly; leaves that
+# drive only clock gates are left out. Of the leaves whose driver lies
+# within 25 um, the one whose registers see the fastest clock edge at SS
+# takes the register, so that the load and the leaf's new wire land
+# where the edge has room. On the nearest leaf alone (R44) the edge
+# reached 61.2 ps at TT against 60.
+set leaf_reach 25.0
+set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -386,24 +391,43 @@ foreach net [$block getNets] {
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
     continue
   }
-  set registers 0
+  set registers {}
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
     if {[$iterm isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
-      incr registers
+      lappend registers $iterm
     }
   }
-  if {$registers == 0} {
+  if {[llength $registers] == 0} {
     continue
   }
-  set distance [eco::distance [eco::xy $driver] $flop_xy]
-  if {$leaf eq "" || $distance < $leaf_distance} {
+  lappend leaves [list $net [reoc::um [eco::distance [eco::xy $driver] $flop_xy]] $registers]
+}
+set leaves [lsort -real -index 1 $leaves]
+if {![llength $leaves]} {
+  error "eco: no register clock leaf"
+}
+set leaf ""
+foreach candidate $leaves {
+  lassign $candidate net distance registers
+  if {$leaf ne "" && $distance > $leaf_reach} {
+    break
+  }
+  set slew 0.0
+  foreach iterm $registers {
+    set slew [expr {max($slew, [get_property [eco::sta_pin $iterm] slew_max])}]
+  }
+  puts [format "eco: clock leaf %s, driver %.1f um away, %d registers, edge %.1f ps at SS" \
+          [$net getName] $distance [llength $registers] $slew]
+  if {$leaf eq "" || $slew < $leaf_slew} {
     set leaf $net
+    set leaf_slew $slew
     set leaf_distance $distance
   }
 }
 [$flop findITerm CLK] connect $leaf
-puts [format "eco: req_pdsch_e2 on clock leaf %s, driver %.1f um away" [$leaf getName] [reoc::um $leaf_distance]]
+puts [format "eco: req_pdsch_e2 on clock leaf %s, driver %.1f um away, edge %.1f ps at SS before" \
+        [$leaf getName] $leaf_distance $leaf_slew]
 
 # ----------------------------------------------------------------------
 # Override gates

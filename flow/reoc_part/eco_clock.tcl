@@ -54,6 +54,43 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "eco: $near_edge clock cells moved off macro edges"
 
 # ----------------------------------------------------------------------
+# Split leaves
+# ----------------------------------------------------------------------
+
+# A split buffer takes the given registers off a leaf. It stands beside
+# the leaf's own buffer and is fed from the same net, so that the
+# registers keep the leaf's depth and the feeding net gains one pin and
+# no wire. Hung below the leaf buffer at the registers' centre, as a
+# stage of its own, it put them 47 ps after the others and set the
+# partition's latest sink (278.6 ps at SS in R44, against 250). Fed
+# from the same net but standing at the registers' centre, it carried
+# the feeding net's wire out to them, and the whole subtree of that net
+# came 30 ps later (257.8 ps, and hold at FF -22.1 ps after the ECO's
+# route).
+set ::reoc_split_nets {}
+proc reoc_split_leaf {net_name pins} {
+  set leaf [[ord::get_db_block] findNet $net_name]
+  set driver ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  set parent [[[$driver getInst] findITerm A] getNet]
+  lassign [$driver getAvgXY] found x y
+  set buffer [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -net $net_name \
+                -load_pins $pins -location [list [reoc::um $x] [reoc::um $y]] \
+                -buffer_name leaf_split_ -net_name leaf_split_clock_]
+  set input [[sta::sta_to_db_inst $buffer] findITerm A]
+  $input disconnect
+  $input connect $parent
+  set output [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet]
+  $output setSigType CLOCK
+  lappend ::reoc_split_nets [$output getName]
+  return [$parent getName]
+}
+
+# ----------------------------------------------------------------------
 # Leaf nets
 # ----------------------------------------------------------------------
 
@@ -62,15 +99,8 @@ puts "eco: $near_edge clock cells moved off macro edges"
 # leaf buffer at the nearest row to a branch point over a macro. Four
 # leaves of R18 drove registers 25 to 86 um away (clock slew up to
 # 86 ps at TT against 60). On a leaf that reaches more than 45 um, the
-# registers more than 25 um from its buffer get a buffer of their own,
-# one for each side, at their centre or beside the macro that it would
-# fall on.
-set macro_boxes {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macro_boxes [$inst getBBox]
-  }
-}
+# registers more than 25 um from its buffer get a split buffer of their
+# own, one for each side.
 set reach [reoc::dbu 25.0]
 set longest [reoc::dbu 45.0]
 set splits {}
@@ -111,41 +141,26 @@ foreach net [[ord::get_db_block] getNets] {
     if {[llength $sinks] < 2} {
       continue
     }
-    set sum_x 0
-    set sum_y 0
     set pins {}
     foreach sink $sinks {
-      lassign $sink iterm x y
-      incr sum_x $x
-      incr sum_y $y
-      lappend pins [$iterm getId]
+      lappend pins [[lindex $sink 0] getId]
     }
-    set x [expr {$sum_x / [llength $sinks]}]
-    set y [expr {$sum_y / [llength $sinks]}]
-    foreach box $macro_boxes {
-      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
-        set x [expr {$side eq "east" ? [$box xMax] + [reoc::dbu 1.5] : [$box xMin] - [reoc::dbu 1.5]}]
-      }
-    }
-    lappend splits [list [$net getName] $side $pins [reoc::um $x] [reoc::um $y]]
+    lappend splits [list [$net getName] $side $pins]
   }
 }
 
 # The buffers go in once the nets have all been read.
 foreach split $splits {
-  lassign $split net_name side ids x y
+  lassign $split net_name side ids
   set pins {}
   foreach pin [get_pins -of_objects [get_nets $net_name]] {
     if {[lsearch -exact $ids [[sta::sta_to_db_pin $pin] getId]] >= 0} {
       lappend pins $pin
     }
   }
-  set buffer [insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -net $net_name \
-                -load_pins $pins -location [list $x $y] \
-                -buffer_name leaf_split_ -net_name leaf_split_clock_]
-  [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
-  puts [format "eco: %d registers of %s on its %s side get a buffer at %.1f, %.1f" \
-          [llength $pins] $net_name $side $x $y]
+  set parent [reoc_split_leaf $net_name $pins]
+  puts [format "eco: %d registers of %s on its %s side get a split buffer from %s" \
+          [llength $pins] $net_name $side $parent]
 }
 puts "eco: [llength $splits] buffers split far registers off their leaves"
 
@@ -156,8 +171,7 @@ puts "eco: [llength $splits] buffers split far registers off their leaves"
 # Three leaves of R21 drove 40 registers each spread over 50 to 65 um on
 # both sides of their buffer, and the cluster on one side saw up to
 # 75 ps at TT against 60. On a leaf whose registers see more than 55 ps
-# at SS, the side with the slowest edge gets a buffer of its own at its
-# centre, or beside the macro that it would fall on.
+# at SS, the side with the slowest edge gets a split buffer of its own.
 set slow_splits {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_* [$net getName]]} {
@@ -190,39 +204,24 @@ foreach net [[ord::get_db_block] getNets] {
   if {[dict get $worst $side] <= 55.0 || [llength $sinks] < 2} {
     continue
   }
-  set sum_x 0
-  set sum_y 0
   set ids {}
   foreach sink $sinks {
-    lassign $sink id x y
-    incr sum_x $x
-    incr sum_y $y
-    lappend ids $id
+    lappend ids [lindex $sink 0]
   }
-  set x [expr {$sum_x / [llength $sinks]}]
-  set y [expr {$sum_y / [llength $sinks]}]
-  foreach box $macro_boxes {
-    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
-      set x [expr {$side eq "east" ? [$box xMax] + [reoc::dbu 1.5] : [$box xMin] - [reoc::dbu 1.5]}]
-    }
-  }
-  lappend slow_splits [list [$net getName] $side $ids [reoc::um $x] [reoc::um $y] [dict get $worst $side]]
+  lappend slow_splits [list [$net getName] $side $ids [dict get $worst $side]]
 }
 
 foreach split $slow_splits {
-  lassign $split net_name side ids x y worst
+  lassign $split net_name side ids worst
   set pins {}
   foreach pin [get_pins -of_objects [get_nets $net_name]] {
     if {[lsearch -exact $ids [[sta::sta_to_db_pin $pin] getId]] >= 0} {
       lappend pins $pin
     }
   }
-  set buffer [insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -net $net_name \
-                -load_pins $pins -location [list $x $y] \
-                -buffer_name leaf_split_ -net_name leaf_split_clock_]
-  [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
-  puts [format "eco: %d registers of %s on its %s side (%.1f ps at SS) get a buffer at %.1f, %.1f" \
-          [llength $pins] $net_name $side $worst $x $y]
+  set parent [reoc_split_leaf $net_name $pins]
+  puts [format "eco: %d registers of %s on its %s side (%.1f ps at SS) get a split buffer from %s" \
+          [llength $pins] $net_name $side $worst $parent]
 }
 puts "eco: [llength $slow_splits] buffers split slow sides off their leaves"
 
@@ -232,11 +231,16 @@ puts "eco: [llength $slow_splits] buffers split slow sides off their leaves"
 
 # A few ungated input registers placed toward the middle of the die hang
 # on early leaves and came 35 to 45 ps before the other port registers
-# (R18). Sign-off holds every port register within 47 ps of the mean
-# clock arrival of all registers, so registers more than 30 ps before
-# that mean get stages of 22 ps aimed at it. Aimed at the latest port
-# register instead, the stages pushed 210 of 275 port registers past
-# the window in R44, where the mean lay 60 ps before the latest.
+# (R18). The specification holds the port registers within 30 ps of each
+# other, and sign-off holds each within 47 ps of the mean clock arrival
+# of all registers. Registers more than 15 ps before the port registers'
+# median get stages of 22 ps aimed at that median, which ends them
+# within 11 ps of it. Aimed at the mean of all registers, 15 ps before
+# the median, with only those 30 ps early taken, no register was taken
+# and the port registers spread over 62.8 ps (R44); aimed at the latest
+# port register, the stages pushed 210 of 275 past sign-off's window.
+# Registers that a split buffer above took are left out, since their new
+# clock net has no wire yet and reads early.
 proc reoc_eco_clock_pin {pin} {
   foreach candidate [get_pins -of_objects [get_cells -of_objects $pin]] {
     if {[get_property $candidate is_clock]} {
@@ -282,15 +286,22 @@ puts [format "eco: %d port registers, median clock arrival %.1f ps, latest %.1f 
         [llength $sorted] $median $latest $register_count $mean]
 
 # Early registers by leaf net
+set early_by 15.0
 set early [dict create]
+set skipped 0
 foreach item $sorted {
   lassign $item pin arrival
-  if {$arrival >= $mean - 30.0} {
+  if {$arrival >= $median - $early_by} {
     break
   }
   set iterm [sta::sta_to_db_pin [get_pins $pin]]
+  if {[lsearch -exact $::reoc_split_nets [[$iterm getNet] getName]] >= 0} {
+    incr skipped
+    continue
+  }
   dict lappend early [[$iterm getNet] getName] [list $pin $arrival]
 }
+puts "eco: $skipped early port registers left on split buffers"
 
 # A BUFx2 stage keeps its 22 ps with up to 12 registers: one that drove
 # 40 registers gave 64 ps and a 104 ps edge at TT (R44). Larger groups
@@ -322,7 +333,7 @@ dict for {net_name items} $early {
     }
     set x [expr {$sum_x / [llength $pins] / 1000.0}]
     set y [expr {$sum_y / [llength $pins] / 1000.0}]
-    set stages [expr {max(1, min(4, int(round(($mean - $first) / $stage_delay))))}]
+    set stages [expr {max(1, min(4, int(round(($median - $first) / $stage_delay))))}]
     set net $net_name
     for {set stage 0} {$stage < $stages} {incr stage} {
       incr count
