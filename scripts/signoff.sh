@@ -38,14 +38,19 @@ TOP_VIEWS="REOC_VIEWS=build/reoc_part/handoff"
 
 # After a new layout, REOC_RECORD=1 writes each level's figures to
 # runs/signoff.csv in a short sign-off run ahead of the whole one, whose
-# record check then compares with them. Revision B's go to the tree's
-# copy, which a rebuild of the tree replaces, so they are copied back by
-# hand after the run (R44).
+# record check then compares with them. Revision B's partition is the
+# exception: its goal eco_cells_changed comes only from a whole run, so
+# its whole run writes its own record (the record item is then not
+# compared). Revision B's figures go to the tree's copy, which a rebuild
+# of the tree replaces, so they are copied back by hand after the run
+# (R44).
 RECORD_CHECKS=placement,routing,power,slack
 record() {
     [ "${REOC_RECORD:-0}" = 1 ] || return 0
     step "$@"
 }
+REVB_PART_RECORD=
+[ "${REOC_RECORD:-0}" = 1 ] && REVB_PART_RECORD=--record
 
 # Two streams run side by side once the partition is routed (the top's
 # layout beside the partition's sign-off and own checks), and two once
@@ -75,9 +80,8 @@ part_chain() {
     step revb_eco_equiv     make --no-print-directory revb-eco-equiv
     step revb_eco_fault     make --no-print-directory revb-eco-count-fault
     step revb_views_part    make --no-print-directory revb-views-part
-    record record_revb_part make --no-print-directory revb-signoff-part REVB_SIGNOFF_CORES=6 \
-                              REVB_SIGNOFF_ARGS="--only $RECORD_CHECKS --record"
-    step revb_signoff_part  make --no-print-directory revb-signoff-part REVB_SIGNOFF_CORES=6
+    step revb_signoff_part  make --no-print-directory revb-signoff-part REVB_SIGNOFF_CORES=6 \
+                              REVB_SIGNOFF_ARGS="$REVB_PART_RECORD"
     rm -f build/checks/reoc_part.v
     step scan_part          make --no-print-directory scan-part CHECKS_PART_DB=$PART_DB
     step scan_fault         make --no-print-directory scan-fault CHECKS_PART_DB=$PART_DB
