@@ -57,19 +57,40 @@ puts "eco: $near_edge clock cells moved off macro edges"
 # Split leaves
 # ----------------------------------------------------------------------
 
-# A split buffer takes the given registers off a leaf. It stands beside
-# the leaf's own buffer and is fed from the same net, so that the
-# registers keep the leaf's depth and the feeding net gains one pin and
-# no wire. Hung below the leaf buffer at the registers' centre, as a
-# stage of its own, it put them 47 ps after the others and set the
-# partition's latest sink (278.6 ps at SS in R44, against 250). Fed
-# from the same net but standing at the registers' centre, it carried
-# the feeding net's wire out to them, and the whole subtree of that net
-# came 30 ps later (257.8 ps, and hold at FF -22.1 ps after the ECO's
-# route).
+# A split buffer takes the given registers off a leaf. Near the leaf
+# buffer (their centre within 30 um of it), it stands beside that buffer
+# and is fed from the same net, which gains one pin and no wire, so the
+# registers keep the leaf's depth. Farther out, it stands at the
+# registers' centre, or beside the macro that the centre falls on, and a
+# branch buffer beside the leaf's feeding buffer, on the same net, drives
+# the wire out to it. That adds one stage, and the branch and split
+# buffers, which drive one input and a few local registers, together
+# stand in for the feeding net's wire of up to 80 um and the leaf buffer
+# with 40 registers, which on this tree took 57 ps and 40 ps at SS.
+#
+# Hung below the leaf buffer at the registers' centre, as a stage of
+# its own, it put them 47 ps after the others and set the partition's
+# latest sink (278.6 ps at SS in R44, against 250). Fed from the leaf's
+# feeding net and standing at the registers' centre, it carried that
+# net's wire out, and the whole subtree behind the net came 30 ps later
+# (257.8 ps, hold at FF -22.1 ps after the ECO's route). Standing beside
+# the leaf buffer for every group, it drove up to 85 um of wire, and 49
+# registers saw up to 75.1 ps of clock slew at TT against 60 (sign-off
+# of the first R45 layout). With the branch fed from the input of the
+# leaf's feeding buffer, at the leaf's depth, the groups came 30 to 50 ps
+# before the other registers of their side, and the port registers
+# among them set a spread of 58.2 ps.
 set ::reoc_split_nets {}
+set ::reoc_split_reach [reoc::dbu 30.0]
+set ::reoc_macro_boxes {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend ::reoc_macro_boxes [$inst getBBox]
+  }
+}
 proc reoc_split_leaf {net_name pins} {
-  set leaf [[ord::get_db_block] findNet $net_name]
+  set block [ord::get_db_block]
+  set leaf [$block findNet $net_name]
   set driver ""
   foreach iterm [$leaf getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -77,17 +98,52 @@ proc reoc_split_leaf {net_name pins} {
     }
   }
   set parent [[[$driver getInst] findITerm A] getNet]
-  lassign [$driver getAvgXY] found x y
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $pins]}]
+  set y [expr {$sum_y / [llength $pins]}]
+  set feeder [reoc::driver $parent]
+  set far [expr {abs($x - $driver_x) + abs($y - $driver_y) > $::reoc_split_reach && $feeder ne "NULL"
+                 && [string match BUF* [[[$feeder getInst] getMaster] getName]]}]
+  if {$far} {
+    foreach box $::reoc_macro_boxes {
+      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+        set x [expr {$x > $driver_x ? [$box xMin] - [reoc::dbu 1.5] : [$box xMax] + [reoc::dbu 1.5]}]
+      }
+    }
+  } else {
+    set x $driver_x
+    set y $driver_y
+  }
   set buffer [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -net $net_name \
                 -load_pins $pins -location [list [reoc::um $x] [reoc::um $y]] \
                 -buffer_name leaf_split_ -net_name leaf_split_clock_]
   set input [[sta::sta_to_db_inst $buffer] findITerm A]
   $input disconnect
-  $input connect $parent
   set output [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet]
   $output setSigType CLOCK
   lappend ::reoc_split_nets [$output getName]
-  return [$parent getName]
+  if {!$far} {
+    $input connect $parent
+    return "beside its leaf buffer, from [$parent getName]"
+  }
+  set name leaf_branch_[llength $::reoc_split_nets]
+  set branch [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL] $name]
+  set branch_net [odb::dbNet_create $block ${name}_clock]
+  $branch_net setSigType CLOCK
+  [$branch findITerm A] connect $parent
+  [$branch findITerm Y] connect $branch_net
+  $input connect $branch_net
+  lassign [$feeder getAvgXY] found feeder_x feeder_y
+  $branch setLocation $feeder_x $feeder_y
+  $branch setPlacementStatus PLACED
+  return [format "at %.1f, %.1f, from %s beside [[$feeder getInst] getName]" [reoc::um $x] [reoc::um $y] $name]
 }
 
 # ----------------------------------------------------------------------
@@ -158,9 +214,9 @@ foreach split $splits {
       lappend pins $pin
     }
   }
-  set parent [reoc_split_leaf $net_name $pins]
-  puts [format "eco: %d registers of %s on its %s side get a split buffer from %s" \
-          [llength $pins] $net_name $side $parent]
+  set where [reoc_split_leaf $net_name $pins]
+  puts [format "eco: %d registers of %s on its %s side get a split buffer %s" \
+          [llength $pins] $net_name $side $where]
 }
 puts "eco: [llength $splits] buffers split far registers off their leaves"
 
@@ -219,9 +275,9 @@ foreach split $slow_splits {
       lappend pins $pin
     }
   }
-  set parent [reoc_split_leaf $net_name $pins]
-  puts [format "eco: %d registers of %s on its %s side (%.1f ps at SS) get a split buffer from %s" \
-          [llength $pins] $net_name $side $worst $parent]
+  set where [reoc_split_leaf $net_name $pins]
+  puts [format "eco: %d registers of %s on its %s side (%.1f ps at SS) get a split buffer %s" \
+          [llength $pins] $net_name $side $worst $where]
 }
 puts "eco: [llength $slow_splits] buffers split slow sides off their leaves"
 
@@ -233,9 +289,9 @@ puts "eco: [llength $slow_splits] buffers split slow sides off their leaves"
 # on early leaves and came 35 to 45 ps before the other port registers
 # (R18). The specification holds the port registers within 30 ps of each
 # other, and sign-off holds each within 47 ps of the mean clock arrival
-# of all registers. Registers more than 15 ps before the port registers'
+# of all registers. Registers more than 10 ps before the port registers'
 # median get stages of 22 ps aimed at that median, which ends them
-# within 11 ps of it. Aimed at the mean of all registers, 15 ps before
+# within 12 ps of it. Aimed at the mean of all registers, 15 ps before
 # the median, with only those 30 ps early taken, no register was taken
 # and the port registers spread over 62.8 ps (R44); aimed at the latest
 # port register, the stages pushed 210 of 275 past sign-off's window.
@@ -286,7 +342,7 @@ puts [format "eco: %d port registers, median clock arrival %.1f ps, latest %.1f 
         [llength $sorted] $median $latest $register_count $mean]
 
 # Early registers by leaf net
-set early_by 15.0
+set early_by 10.0
 set early [dict create]
 set skipped 0
 foreach item $sorted {
