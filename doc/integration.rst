@@ -156,20 +156,22 @@ the spread over the port registers.
 ===========================================  ========================  ====
 Figure                                       Value (ps)                Run
 ===========================================  ========================  ====
-Partition registers, min / mean / max, SS    177.5 / 216.9 / 300.8     R44
-Partition registers, min / mean / max, FF    125.9 / 162.6 / 217.0     R44
-Partition insertion, SS (limit 250)          278.6                     R44
-Partition port registers, SS (273)           179.4 to 242.2            R44
-Top port registers, ``clk_core``, mean, SS   583.6 (1,467 registers)   R44
-Top port registers, ``clk_core``, mean, FF   380.2 (1,467 registers)   R44
-Flat pair across a pin, SS (limit 30)        64.9                      R44
-Flat pair across a pin, FF (limit 30)        70.0                      R44
+Partition registers, min / mean / max, SS    175.6 / 217.1 / 259.2     R45
+Partition registers, min / mean / max, FF    124.2 / 162.9 / 196.9     R45
+Partition insertion, SS (limit 250)          239.0                     R45
+Partition port registers, SS (273)           201.3 to 239.0            R45
+Top port registers, ``clk_core``, mean, SS   616.2 (1,467 registers)   R45
+Top port registers, ``clk_core``, mean, FF   401.9 (1,467 registers)   R45
+Flat pair across a pin, SS (limit 30)        63.4                      R45
+Flat pair across a pin, FF (limit 30)        67.0                      R45
 ===========================================  ========================  ====
 
-The worst flat pair at both corners is the partition's port register
-``u_readout.mask_word[73]`` against the top's
-``u_mask_stage.mask_word[73]`` (R44). The partition's port registers
-spread by 62.8 ps at SS on their own (R44). On run R37b the pairs of one
+The worst flat pair is the partition's ``u_readout.mask_valid`` against
+the top's ``u_mask_stage.mask_valid`` at SS and ``u_readout.mask_word[15]``
+against ``u_mask_stage.mask_word[15]`` at FF, both in carrier 2 (R45). The
+partition's port registers spread by 37.6 ps at SS on their own, and the
+partitions' registers start 52 ps apart at SS from carrier to carrier
+(R45). On run R37b the pairs of one
 partition spread over 46 to 82 ps at SS and 43 to 51 ps at FF, with the
 partitions' registers before the top's at SS and after them at FF, so no
 delay on a partition's clock pin brings every pair within 30 ps. Setup
@@ -430,8 +432,10 @@ Target                        Step
 The physical ECO is the script ``eco/reoc_part_eco.tcl``, which
 ``make revb-eco`` runs in OpenROAD on the routed base partition and its
 extraction. It places the window compare, taken from the patched RTL,
-beside the west pins that feed it, adds the window register on the nearest
-clock leaf that drives registers, and gates the override select with it.
+beside the west pins that feed it, adds the window register on a clock leaf
+that drives registers, and gates the override select with it. Of the leaves
+whose driver lies within 25 um of the register, it takes the one whose
+registers see the fastest clock edge at SS.
 The register joins the nearest chain link on its leaf with an inverter
 after it, so every chain keeps its polarity. The cone reads each port
 behind a buffer: the base's input buffer where the base reads the port,
@@ -452,19 +456,14 @@ run through the partition. Its sign-off run compares the database with
 the base top's, written as DEF, under ``[frozen]``.
 
 Revision B's testbench, coverage and mutants pass on both levels (run
-record "R18 to R21", section 6). On the R44 partition the ECO adds 48
-cells and one flop (111 cells added, moved or resized with fill), keeps
-the wires of all but 40 of the 29,931 routed nets, routes to 0 markers,
-and is proved equivalent to the patched RTL (R44). Setup at SS is
-+94.6 ps and hold at FF +3.2 ps. Its whole sign-off run gives SIGNOFF
-FAIL on two items. The clock slew is 61.2 ps
-against 60 ps at TT on nine clock pins (``u_sequencer.cmp_sfn[6]`` the
-worst), because the ECO hangs the new register on the clock leaf whose
-driver is nearest without weighing the leaf's slew. The ECO's count of
-changed cells (48) differs from the recorded 47. Revision B's top passes
-every check of its own, with setup at SS +35.4 ps and hold at FF +3.8 ps,
-and gives SIGNOFF FAIL only on the ``levels`` item, which reads the
-partition's failed sign-off (R44).
+record "R18 to R21", section 6). On the R45 partition the ECO adds 48
+cells and one flop (104 cells added, moved or resized with fill), hangs
+the register on ``clknet_leaf_12_clk_core_regs`` (35.4 ps of clock edge
+at SS, 18.8 um away), keeps the wires of all but 47 of the 30,304 routed
+nets, routes to 0 markers, and is proved equivalent to the patched RTL.
+Its whole sign-off run gives SIGNOFF PASS, with setup at SS +114.6 ps,
+hold at FF +9.0 ps and clock slew 50.2 ps at TT, and so does revision
+B's top, with setup +40.6 ps and hold +5.0 ps (R45).
 
 9. Test
 =======
@@ -509,8 +508,7 @@ before the next rising edge.
 10. Open items
 ==============
 
-Both levels of revision A give SIGNOFF PASS on release run R44, and
-revision B's levels give SIGNOFF FAIL (section 8.3). The own checks that
+Both levels of both revisions give SIGNOFF PASS on release run R45. The own checks that
 miss stand in ``signoff/pending`` with their latest figure and the run
 that gave it, and that list, not this document, is kept current.
 
@@ -518,10 +516,10 @@ The following items concern integration directly and are not sign-off
 items.
 
 - The crossing skew between the levels. The worst register pair across a
-  partition pin is 64.9 ps apart at SS and 70.0 ps at FF in both
-  revisions (R44 with eight partition copies), against 30 ps (section
-  3.1). Setup and hold across the pins are met on R44 in both revisions.
-- The partition's port registers spread by 62.8 ps at SS against 30 ps,
-  and its clock insertion is 278.6 ps against 250 ps (R44).
+  partition pin is 63.4 ps apart at SS and 67.0 ps at FF (66.9 ps in
+  revision B; R45 with eight partition copies), against 30 ps (section
+  3.1). Setup and hold across the pins are met on R45 in both revisions.
+- The partition's port registers spread by 37.6 ps at SS against 30 ps;
+  its clock insertion, 239.0 ps, meets 250 ps (R45).
 - The top's routed ECO routes every signal net again. Only the change
   ECO keeps the wires of untouched nets (section 8.3).

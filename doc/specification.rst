@@ -52,19 +52,19 @@ parasitics of the routed databases.
 =========================================  ==============  ===========================  =============
 Figure                                     Target          Measured                     Source
 =========================================  ==============  ===========================  =============
-``clk_core`` setup at SS, partition        WNS >= 0        +94.9 ps (sign-off)          R44
-``clk_core`` hold at FF, partition         WNS >= 0        +3.2 ps (sign-off)           R44
-``clk_core`` setup at SS, top              WNS >= 0        +35.4 ps (sign-off)          R44
-``clk_core`` hold at FF, top               WNS >= 0        +3.8 ps (sign-off)           R44
-Request latency, top pins to top pins      9 cycles        8 cycles                     R44, workload
-Compile of a twelve-pattern slot           799 cycles      767 cycles                   R44, workload
-Readout rate per carrier                   1 word/cycle    1.000 word/cycle             R44, workload
-Cells of one partition                     about 27,000    25,255 synthesized,          R44
-                                                           29,240 routed
-Cells of the top's own logic               about 12,000    18,712 routed                R44
+``clk_core`` setup at SS, partition        WNS >= 0        +114.1 ps (sign-off)         R45
+``clk_core`` hold at FF, partition         WNS >= 0        +8.8 ps (sign-off)           R45
+``clk_core`` setup at SS, top              WNS >= 0        +40.6 ps (sign-off)          R45
+``clk_core`` hold at FF, top               WNS >= 0        +5.0 ps (sign-off)           R45
+Request latency, top pins to top pins      9 cycles        8 cycles                     R45, workload
+Compile of a twelve-pattern slot           799 cycles      767 cycles                   R45, workload
+Readout rate per carrier                   1 word/cycle    1.000 word/cycle             R45, workload
+Cells of one partition                     about 27,000    25,255 synthesized,          R45
+                                                           29,614 routed
+Cells of the top's own logic               about 12,000    20,036 routed                R45
 =========================================  ==============  ===========================  =============
 
-With the eight partitions, 252,632 cells are routed (R44) against the
+With the eight partitions, 256,948 cells are routed (R45) against the
 228,000 of the estimate, with 48 SRAM macros. The hold buffers of the top
 come from its registers on partition paths, which are clocked at the pin
 arrival plus the partition's own insertion (section 5), against port
@@ -639,8 +639,9 @@ come from the flat timing of run R35, which clocked the top's registers
 on partition paths 35 ps after the partitions' port registers at SS and
 level with them at FF, with the clock at the partition pins between 373
 and 418 ps. Flat setup and hold across the pins are met in both
-revisions, and the worst register pair across a pin is 64.9 ps apart at
-SS and 70.0 ps at FF (R44). On run R37b the pairs of one partition spread over 46 to 82 ps,
+revisions, and the worst register pair across a pin is 63.4 ps apart at
+SS and 67.0 ps at FF (R45), with the partitions' registers starting 52 ps
+apart at SS from carrier to carrier behind those fixed stages. On run R37b the pairs of one partition spread over 46 to 82 ps,
 and their centre moves by 20 to 35 ps between SS and FF, so the 30 ps
 target is not met by any delay on the pins.
 
@@ -657,11 +658,22 @@ of the nearest register leaf. Last, the scan chains are reordered so that
 the flops of one leaf follow each other, which removes most shift paths
 that cross between leaves.
 
+The routed partition's ECO then mends the tree where the builder left it
+uneven. Registers more than 25 um from their leaf buffer, on a leaf that
+reaches more than 45 um, and the slower side of a leaf whose registers see
+more than 55 ps of clock slew at SS, move to a split buffer at the leaf's
+depth. Near the leaf buffer, the split buffer stands beside it and shares
+its feed; farther out, it stands at the registers' centre and a branch
+buffer beside the leaf's feeding buffer, fed from that buffer's input,
+drives the wire out to it. Port registers more than 15 ps before the
+median arrival of the port registers get ``BUFx2`` stages of about 22 ps
+ahead of their clock pins, aimed at that median.
+
 The partition's SDC drives ``clk_core`` from a ``BUFx12``, as the top's tap
-buffer does. On the routed tree of R44, with extracted parasitics, the
-insertion at SS is 164.3 to 278.6 ps (median 197.1 ps), and the 273
-registers on port paths spread over 62.8 ps, so neither target of this
-section is met.
+buffer does. On the routed tree of R45, with extracted parasitics, the
+insertion at SS is 162.5 to 239.0 ps (median 197.4 ps), within 250 ps,
+and the 273 registers on port paths spread over 37.6 ps, against 30 ps
+(``make measure-clock``).
 
 5.3 Port budgets
 ----------------
@@ -788,7 +800,10 @@ stays high, starts again in the core after the reset on the reset state.
 
 Flops are replaced by ``SDFHx1`` after the floorplan and stitched by location
 after global placement. Every chain has one clock, and no chain ends on the
-first stage of a synchronizer. The following table lists the chains, with
+first stage of a synchronizer. At the top, a link between two flops that a
+whole partition separates gets buffers at its corners, so that it runs along
+the west or east column and one channel: only M7 is free over a partition,
+and the global router finds no room there. The following table lists the chains, with
 their lengths in release run R44.
 
 =============  ======  ============  ======================  ==============================

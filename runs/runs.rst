@@ -85,6 +85,11 @@ R44    6675f08  reoc_top   global rte   +30.2   0         +5.0   0         --   
 R44    6675f08  reoc_top   route        --      --        --     --        0    --        r20_release_run_r44
 R44    6675f08  reoc_top   routed ECO   +35.4   --        +1.2   --        0    --        r20_release_run_r44 (6)
 R44    6675f08  reoc_top   touch-up     +35.4   0         +3.8   0         0    3,135     r20_release_run_r44 (10)
+R45    13fa27a  reoc_part  routed ECO   +114.1  0         -2.4   0         0    --        r21_release_run_r45 (11)
+R45    13fa27a  reoc_part  Vt touch-up  +114.1  0         +8.8   0         0    5,201     r21_release_run_r45 (12)
+R45    13fa27a  reoc_part  change ECO   +114.6  0         +9.0   0         0    --        r21_release_run_r45 (12)
+R45    13fa27a  reoc_top   global rte   +30.3   0         +5.0   0         --   --        r21_release_run_r45
+R45    13fa27a  reoc_top   touch-up     +40.6   0         +5.0   0         0    3,228     r21_release_run_r45 (12)
 =====  =======  =========  ===========  ======  ========  =====  ========  ===  ========  ================================
 
 (1) from a global route of the placed database, run as a probe.
@@ -122,6 +127,13 @@ limit at TT by 1.2 ps (record, section 3).
 
 (10) the top's sign-off figures (setup at SS, hold at FF), SIGNOFF PASS;
 the area is the flow's routed report.
+
+(11) the routed ECO's own timing after its detailed route, on R44's
+detailed route, after three trials of the split buffers (record,
+section 2).
+
+(12) sign-off figures (setup at SS, hold at FF), SIGNOFF PASS; the
+area is the flow's routed report.
 
 Runs R39 to R41 are whole ``make signoff`` runs in a fresh clone with an
 empty build folder. R39 stopped in the top's layout with its machine,

@@ -10,44 +10,43 @@ carrier, six SRAMs each) under a top level (`reoc_top`) that holds the APB
 register file, the clock-domain crossings, the resets and the descriptor
 distributor.
 
-![routed partition, run R44](runs/img/reoc_part_routed.png)
+![routed partition, run R45](runs/img/reoc_part_routed.png)
 
 ## Release state
 
-The block was laid out again in release run R44 (`make signoff` with
-`REOC_RECORD=1`, layout commit 6675f08, record
-`runs/r20_release_run_r44.rst`) after three RTL repairs, a top grid
-that ends at M7, self-contained hand-off SDC and the SRAM derate in flat
-timing. The partition's layout stages had been run by the same make
-targets in the same folder before the command started, which kept them
-by the content of their inputs; every sign-off and own check ran in the
-command. The figures in `runs/signoff.csv` are R44's.
+Release run R45 (`make signoff` with `REOC_RECORD=1`, commit 13fa27a,
+record `runs/r21_release_run_r45.rst`) gives SIGNOFF PASS on both levels
+of both revisions. It follows R44 with the partition's routed clock ECO
+mended (insertion and port registers), revision B's change ECO hanging
+its new register on the leaf with the fastest clock edge, and the top's
+scan links turned at corner buffers where a partition separates them.
+The partition's layout stages, from R44's detailed route on, had been
+run by the same make targets in the same folder before the command
+started, which kept them by the content of their inputs; the top's
+layout and every sign-off and own check ran in the command. The figures
+in `runs/signoff.csv` are R45's.
 
 | Level | Revision | Sign-off | Setup at SS | Hold at FF | IR drop, worst rail |
 |---|---|---|---|---|---|
-| `reoc_part` | A | SIGNOFF PASS | +94.9 ps | +3.2 ps | 0.64% |
-| `reoc_top` | A | SIGNOFF PASS | +35.4 ps | +3.8 ps | 0.53% |
-| `reoc_part` | B | SIGNOFF FAIL (clock slew 61.2 ps against 60 on 9 pins; record) | +94.6 ps | +3.2 ps | 0.55% |
-| `reoc_top` | B | SIGNOFF FAIL (levels: its partition's run failed; the 29 other items pass) | +35.4 ps | +3.8 ps | 0.53% |
+| `reoc_part` | A | SIGNOFF PASS | +114.1 ps | +8.8 ps | 0.69% |
+| `reoc_top` | A | SIGNOFF PASS | +40.6 ps | +5.0 ps | 0.61% |
+| `reoc_part` | B | SIGNOFF PASS | +114.6 ps | +9.0 ps | 0.58% |
+| `reoc_top` | B | SIGNOFF PASS | +40.6 ps | +5.0 ps | 0.60% |
 
 Revision A is the base design. Revision B is the change order, which
 limits the rate-match override to the scheduled PDSCH symbols: a patch
-set in `eco/` and an ECO script on the routed base partition. In R44 it
-added 48 cells and one flop, changed 111 cells (added, moved or
-resized, against a limit of 200), kept the wires of all but 40 of the
-29,931 routed nets and was proved equivalent to the patched RTL. Its
-partition misses the clock slew limit at TT by 1.2 ps on the nine
-registers of the leaf that the ECO hangs its new flop on
-(`signoff/pending`). Its top is R44's top database with revision B's
-partition views.
+set in `eco/` and an ECO script on the routed base partition. In R45 it
+added 48 cells and one flop (104 cells added, moved or resized with fill,
+against a limit of 200), kept the wires of all but 47 of the 30,304
+routed nets and was proved equivalent to the patched RTL. Its top is
+R45's top database with revision B's partition views.
 
-Open, each in `signoff/pending` with its figure and cause: the crossing
-skew between the levels (64.9 ps at SS and 70.0 ps at FF against 30),
-the partition's clock insertion (278.6 ps against 250) and
-port-register spread (62.8 ps against 30) in the own check, the
-partition's aspect ratio (2.66:1 against about 3:1), and revision B's
-clock slew. Release 1.0 (commit 9c2a9c5) was the earlier RTL's layout
-(runs R30, R38 and R42), which R44 replaces.
+Open, each in `signoff/pending` with its figure and cause, all own
+checks: the crossing skew between the levels (63.4 ps at SS and 67.0 ps
+at FF against 30), the partition's port-register spread (37.6 ps against
+30; its clock insertion, 239.0 ps, meets 250) and the partition's aspect
+ratio (2.66:1 against about 3:1). Release 1.0 (commit 9c2a9c5) was the
+earlier RTL's layout (runs R30, R38 and R42).
 
 The RTL was frozen at commit c868e05. Commits 814806c (a strobe one
 cycle before a compile ends) and 8a4b191 (the APB handshake across a
@@ -60,23 +59,23 @@ Each figure names the run that produced it (runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Partition setup at SS | 943.3 ps, WNS >= 0 | +94.9 ps, sign-off (SIGNOFF PASS); revision B +94.6 ps | R44 |
-| Partition hold at SS, TT, FF | >= 0 | sign-off: +19.6, +14.2 and +3.2 ps in both modes after the threshold-voltage touch-up | R44 |
-| Top setup at SS, hold at FF | >= 0 | sign-off: setup +35.4 ps, hold +3.8 ps (SIGNOFF PASS in revision A; revision B fails only through its partition's verdict) | R44 |
-| Flat timing across the levels | >= 0 | revision A: setup +95.6 ps inside, +27.7 ps across the pins, +35.4 ps on top paths at SS; hold +3.2, +16.9 and +3.8 ps at FF (`make flat-timing`, eight partition copies with their own SPEF, SRAMs derated by 10%). Revision B: setup +95.3, +28.0 and +35.4 ps; hold +3.2, +16.9 and +3.8 ps | R44 |
+| Partition setup at SS | 943.3 ps, WNS >= 0 | +114.1 ps, sign-off (SIGNOFF PASS); revision B +114.6 ps | R45 |
+| Partition hold at SS, TT, FF | >= 0 | sign-off: +19.4, +13.9 and +8.8 ps in both modes (the threshold-voltage touch-up swapped no cell) | R45 |
+| Top setup at SS, hold at FF | >= 0 | sign-off: setup +40.6 ps, hold +5.0 ps (SIGNOFF PASS in both revisions) | R45 |
+| Flat timing across the levels | >= 0 | revision A: setup +114.1 ps inside, +26.5 ps across the pins, +40.6 ps on top paths at SS; hold +8.9, +3.8 and +5.0 ps at FF (`make flat-timing`, eight partition copies with their own SPEF, SRAMs derated by 10%). Revision B: setup +114.6, +33.3 and +40.6 ps; hold +9.0, +3.8 and +5.0 ps | R45 |
 | Compile of a twelve-pattern slot | <= 799 cycles | 767 cycles (`bench_compile_cycles`) | bench |
-| Request to mask word | <= 9 cycles | 8 cycles (bench); 8 register stages in the routed netlists of both revisions (`make measure-latency`) | bench, R44 |
+| Request to mask word | <= 9 cycles | 8 cycles (bench); 8 register stages in the routed netlists of both revisions (`make measure-latency`) | bench, R45 |
 | Readout rate | >= 1.0 word per cycle per carrier | 1.000 (`bench_readout_words_per_cycle`) | bench |
-| Partition cells | about 27,000 | 25,255 synthesized, 29,240 routed (25,296 synthesized in revision B) | R44 |
-| Top cells (own) | about 12,000 | 18,706 routed (flow report); 100 cells added or resized in the routed ECO | R44 |
-| Partition utilization | 52% (routed) | 52.53% (`make measure-utilization`) | R44 |
+| Partition cells | about 27,000 | 25,255 synthesized, 29,614 routed (25,296 synthesized in revision B) | R45 |
+| Top cells (own) | about 12,000 | 13,988 synthesized, 20,036 routed (flow report); 503 cells added or resized in the routed ECO | R45 |
+| Partition utilization | 52% (routed) | 52.66% (`make measure-utilization`) | R45 |
 | Partition outline | about 3:1 | 249.534 x 93.96 um, 23,446 um2 (2.66:1); a 3:1 trial lost 70 ps of setup | R18, R19 |
-| Partition clock insertion | <= 250 ps | 278.6 ps to the latest sink at SS (`make measure-clock`; 248.6 ps on the earlier RTL's layout R30), not met | R44 |
-| Skew on port paths | <= 30 ps | 62.8 ps over 273 port registers at SS (`make measure-clock`; sign-off's own window of 47.2 ps about the mean passes at 42.7 ps); flat across the levels 64.9 ps at SS and 70.0 ps at FF in both revisions, not met | R44 |
-| Top channels | <= 12 um | 11.88 um (`make measure-channels`); top die 282.96 x 847.8 um | R44 |
-| Routing layers | partition M6, top M7, supply pins included | partition signals and supply to M6, top signals to M7 and its supply pins on M7 straps (no M8 or M9), 0 router markers each | R44 |
-| SLVT share | <= 25% of cells | 3.08% of the design's cells (`make measure-slvt`) | R44 |
-| Static IR drop | 0.8% partition, 2.2% top | partition 0.64% on the worst rail (0.55% in revision B); top 0.53% on VSS and 0.41% on VDD (0.53% and 0.40% in revision B), each rail fed over its M7 pins (sign-off) | R44 |
+| Partition clock insertion | <= 250 ps | 239.0 ps to the latest sink at SS (`make measure-clock`; R44 278.6 ps) | R45 |
+| Skew on port paths | <= 30 ps | 37.6 ps over 273 port registers at SS (`make measure-clock`; R44 62.8 ps, the earlier RTL's layout R30 42.7 ps; sign-off's own window of 47.2 ps about the mean passes at 39.3 ps); flat across the levels 63.4 ps at SS and 67.0 ps at FF (66.9 ps in revision B), not met | R45 |
+| Top channels | <= 12 um | 11.88 um (`make measure-channels`); top die 282.96 x 847.8 um | R45 |
+| Routing layers | partition M6, top M7, supply pins included | partition signals and supply to M6, top signals to M7 and its supply pins on M7 straps (no M8 or M9), 0 router markers each | R45 |
+| SLVT share | <= 25% of cells | 3.07% of the design's cells (`make measure-slvt`) | R45 |
+| Static IR drop | 0.8% partition, 2.2% top | partition 0.69% on the worst rail (0.58% in revision B); top 0.61% on VSS and 0.45% on VDD (0.60% and 0.45% in revision B), each rail fed over its M7 pins (sign-off) | R45 |
 
 ## Running
 
@@ -115,15 +114,16 @@ scan shift; and last, the hand-off SDC of both revisions read alone
 outside the repository (`make check-handoff-sdc`, with its fault case).
 It runs outside CI. With `REOC_RECORD=1`, used after a new layout, each
 level first writes its figures to `runs/signoff.csv` in a short sign-off
-run (placement, routing, power and slack) ahead of the whole one.
+run (placement, routing, power and slack) ahead of the whole one;
+revision B's partition writes them in its whole run, since its goal
+`eco_cells_changed` comes only from a whole run.
 Once the partition is routed, its sign-off, revision B's partition and
 the partition-only checks run beside the top's layout; once the top is
 routed, the checks across the levels run beside the base top's
 sign-off, and revision B's top sign-off starts beside it when they have
-ended. Each step prints the time it ended. In R44 the partition's
+ended. Each step prints the time it ended. In R45 the partition's
 layout had run before the command; in the command the top's layout took
-66 min beside 69 min of partition steps, and the top's sign-offs
-and the checks across the levels 74 min. Every layout stage is kept by the content of its
+56 min beside 76 min of partition steps, and the whole command 2 h 54 min. Every layout stage is kept by the content of its
 inputs, so a second `make signoff` in the same folder redoes only what
 changed or did not end. The stage keys hold absolute paths, so a build
 folder must not be reached through another path (a link) by a second
@@ -186,7 +186,7 @@ LEVEL is `reoc_part` or `reoc_top`.
 | `reports/signoff.json` | the sign-off run's report with its verdict |
 
 The hand-off is collected by `make handoff` from the sign-off runs of
-release run R44 (both levels of both revisions), whose figures are in
+release run R45 (both levels of both revisions), whose figures are in
 `runs/signoff.csv`. Each SDC file is written from the repository's mode
 file on the routed database of its level and corner
 (`flow/lib/write_handoff_sdc.tcl`): the sourced files are inlined, and
