@@ -18,18 +18,18 @@ design in the REOC design specification.
 
 Each partition is 249.534 x 93.96 um (R44). The eight are stacked north to
 south, carrier 0 at the south end, all R0, with channels of 11.88 um between
-them (R44).
+them (R45).
 
 Both levels of both revisions are routed, extracted and run through the
-sign-off command in release run R44. The top is built by
+sign-off command in release run R45. The top is built by
 ``make signoff`` on the routed partition's hand-off views from its
-synthesis on. The partition and the top of revision A give SIGNOFF PASS. Revision
-B's partition, an ECO on the R44 partition, gives SIGNOFF FAIL on its
-clock slew and on the recorded ECO cell count, and revision B's top
-(R44's top with revision B's partition views) fails only through its
-partition (section 8.3). Flat timing across the partition pins passes
-setup and hold in both revisions on R44, and the crossing skew between
+synthesis on. Both levels of both revisions give SIGNOFF PASS; revision
+B's partition is an ECO on the R45 partition, and revision B's top is
+R45's top with revision B's partition views (section 8.3). Flat timing
+across the partition pins passes setup and hold in both revisions on
+R45, and the crossing skew between
 the levels fails (section 10). Run numbers refer to the REOC run table.
+Figures that name an earlier run than R45 were not read again on R45.
 Figures on SRAM paths rest on the kit's typical-only SRAM view and are
 estimates. The open items are listed in section 10.
 

@@ -47,7 +47,8 @@ The partition is instantiated with no parameter override.
 The following table gives the targets that size the design and the figures
 measured so far. Rn are the runs of the REOC run table, and the workload is
 the top-level testbench's ``workload`` run. Slacks are on extracted
-parasitics of the routed databases.
+parasitics of the routed databases. Figures that name an earlier run than
+R45 were not read again on R45.
 
 =========================================  ==============  ===========================  =============
 Figure                                     Target          Measured                     Source
