@@ -662,13 +662,13 @@ that cross between leaves.
 The routed partition's ECO then mends the tree where the builder left it
 uneven. Registers more than 25 um from their leaf buffer, on a leaf that
 reaches more than 45 um, and the slower side of a leaf whose registers see
-more than 55 ps of clock slew at SS, move to a split buffer at the leaf's
-depth. Near the leaf buffer, the split buffer stands beside it and shares
-its feed; farther out, it stands at the registers' centre and a branch
-buffer beside the leaf's feeding buffer, fed from that buffer's input,
-drives the wire out to it. Port registers more than 15 ps before the
-median arrival of the port registers get ``BUFx2`` stages of about 22 ps
-ahead of their clock pins, aimed at that median.
+more than 55 ps of clock slew at SS, move to a split buffer. Near the leaf
+buffer, the split buffer stands beside it and shares its feed, so the
+registers keep the leaf's depth. Farther out, it stands at the registers'
+centre, one stage deeper, and is fed by a branch buffer on the leaf's
+feeding net beside that net's driver. Port registers more than 10 ps
+before the median arrival of the port registers get ``BUFx2`` stages of
+about 22 ps ahead of their clock pins, aimed at that median.
 
 The partition's SDC drives ``clk_core`` from a ``BUFx12``, as the top's tap
 buffer does. On the routed tree of R45, with extracted parasitics, the

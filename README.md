@@ -16,7 +16,8 @@ distributor.
 
 Release run R45 (`make signoff` with `REOC_RECORD=1`, commit 13fa27a,
 record `runs/r21_release_run_r45.rst`) gives SIGNOFF PASS on both levels
-of both revisions. It follows R44 with the partition's routed clock ECO
+of both revisions. The design is not signed off, because three own checks
+miss (below). It follows R44 with the partition's routed clock ECO
 mended (insertion and port registers), revision B's change ECO hanging
 its new register on the leaf with the fastest clock edge, and the top's
 scan links turned at corner buffers where a partition separates them.
