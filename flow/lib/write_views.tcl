@@ -53,16 +53,41 @@ write_timing_model -library_name ${design}_$corner $::env(REOC_VIEWS)/${design}_
 # clock tree path attributes span every register of the block.
 if {[info exists ::env(REOC_SPEF)]} {
   set clock_pins {}
+  # Each port register with its port and its early and late clock
+  # arrival, from which the top's routed ECO sets its delay on the
+  # partitions' clock pins (flow/reoc_top/eco_clock_pins.tcl).
+  set port_rows {}
   # scan_en reaches every scan flop, so it is left out
   foreach path [find_timing_paths -from [get_ports -quiet {req_* desc_* rst_core_n scan_in*}] \
                   -group_path_count 100000 -endpoint_path_count 1] {
     set register [get_cells -quiet -of_objects [get_property $path endpoint]]
-    lappend clock_pins {*}[get_pins -quiet -of_objects $register -filter "is_clock==1"]
+    set pins [get_pins -quiet -of_objects $register -filter "is_clock==1"]
+    lappend clock_pins {*}$pins
+    foreach pin $pins {
+      lappend port_rows [list [get_full_name [get_property $path startpoint]] $pin]
+    }
   }
   foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1] {
     set register [get_cells -quiet -of_objects [get_property $path startpoint]]
-    lappend clock_pins {*}[get_pins -quiet -of_objects $register -filter "is_clock==1"]
+    set pins [get_pins -quiet -of_objects $register -filter "is_clock==1"]
+    lappend clock_pins {*}$pins
+    foreach pin $pins {
+      lappend port_rows [list [get_full_name [get_property $path endpoint]] $pin]
+    }
   }
+  set channel [open $::env(REOC_VIEWS)/${design}_port_registers_$corner.txt w]
+  puts $channel "# $design at $corner, written by flow/lib/write_views.tcl from the routed block:"
+  puts $channel "# port, clock pin of its register, early and late clock arrival (ps)"
+  foreach row [lsort -unique $port_rows] {
+    lassign $row port pin
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) >= 1e29} {
+      error "write_views: no clock arrival at [get_full_name $pin]"
+    }
+    puts $channel [format "%s %s %.2f %.2f" $port [get_full_name $pin] $early $late]
+  }
+  close $channel
   set times {}
   foreach pin [lsort -unique $clock_pins] {
     lappend times [get_property $pin arrival_max_rise]

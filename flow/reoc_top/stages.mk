@@ -12,7 +12,8 @@ TOP_VIEW_FILES = $(addprefix $(TOP_VIEW_DIR)/,reoc_part.lef reoc_part_SS.lib reo
 # whichever views the tree and the routes were built on.
 TOP_FINAL_VIEWS      = $(PART)/handoff
 TOP_FINAL_VIEW_FILES = $(addprefix $(TOP_FINAL_VIEWS)/,reoc_part.lef reoc_part_SS.lib reoc_part_TT.lib \
-                         reoc_part_FF.lib reoc_part.gds)
+                         reoc_part_FF.lib reoc_part.gds reoc_part_port_registers_SS.txt \
+                         reoc_part_port_registers_FF.txt)
 
 TOP_CLOCK = flow/reoc_top/clock.tcl flow/reoc_top/clock_balance.tcl $(TOP_SDC) $(TOP_VIEW_FILES)
 TOP_ROUTE = flow/reoc_top/route.tcl flow/reoc_top/global_route_check.tcl
@@ -110,8 +111,10 @@ $(TOP)/route.done: $(TOP)/global_route.done $(TOP)/route.key
 # wire by the estimate, so flow/reoc_top/eco_slew.tcl puts a repeater
 # half-way along each net over the limit on the extraction, ahead of
 # repair_design. The same hook puts delay stages on the partitions'
-# clock pins (flow/reoc_top/eco_clock_pins.tcl), from the flat timing of
-# R35. ECO_TOP=0 passes the detailed route on unchanged.
+# clock pins (flow/reoc_top/eco_clock_pins.tcl), as many on each as
+# bring its crossing register pairs nearest together, from the routed
+# partition's port-register arrivals and the top's extraction.
+# ECO_TOP=0 passes the detailed route on unchanged.
 ECO_TOP             ?= 1
 ECO_TOP_HOLD_MARGIN ?= 5
 # More hold margin on the paths into the partitions' pins, whose checks
