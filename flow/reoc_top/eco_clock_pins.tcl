@@ -31,11 +31,12 @@
 #   against R45's flat timing, pair by pair, this came out 0 to 6 ps
 #   under flat timing at SS and within 4.4 ps of it at FF.
 #
-# Stages go in one at a time, each at the input of the partition pin's
-# tap driver, beside it in the trunk column, so that the tap driver
-# still drives the pin. After each one the pin's arrival is read again
-# at both corners, and a stage that does not lower the carrier's worst
-# pair skew (the larger of SS and FF) is taken out again. A stage only
+# Stages go in on trial one at a time, each at the input of the
+# partition pin's tap driver, beside it in the trunk column, so that the
+# tap driver still drives the pin. After each one the pin's arrival is
+# read again at both corners, until a stage no longer lowers the
+# carrier's worst pair skew (the larger of SS and FF). The trial stages
+# are then all taken out and the best count put in afresh. A stage only
 # shifts a partition's registers against the top's, so the paths inside
 # each level keep their timing; the ECO's repair then covers the paths
 # across the pins. Flat timing (make flat-timing) measures the result.
@@ -178,6 +179,29 @@ proc eco_pin_cost {rows pin_ss pin_ff} {
   return [list [expr {max($worst(SS), $worst(FF))}] $worst(SS) $worst(FF)]
 }
 
+# Insert the given stage ahead of the tap driver of a partition's clock
+# pin, beside it: the stage
+proc eco_pin_insert {pin carrier stage} {
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    error "eco_clock_pins: [get_full_name $net] has no single driver"
+  }
+  set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  set input [get_pins -quiet "[$driver_inst getName]/A"]
+  if {[llength $input] != 1} {
+    error "eco_clock_pins: [$driver_inst getName] is no buffer with an input A"
+  }
+  lassign [$driver_inst getLocation] x y
+  set buffer [insert_buffer -buffer_cell $::eco_pin_cell -load_pins $input \
+    -location [list [expr {double($x) / $::eco_pin_dbu}] [expr {double($y) / $::eco_pin_dbu}]] \
+    -buffer_name eco_clock_pin_${carrier}_$stage -net_name eco_net_clock_pin_${carrier}_$stage]
+  if {[llength $buffer] != 1} {
+    error "eco_clock_pins: no stage inserted ahead of [$driver_inst getName]"
+  }
+  return $buffer
+}
+
 set eco_pin_count 0
 # each top register's pairs at each corner:
 # clock pin -> {corner partition_register_delay carrier}
@@ -213,50 +237,41 @@ for {set carrier 0} {$carrier < 8} {incr carrier} {
   set cost [eco_pin_cost $rows $base_ss $base_ff]
   puts [format "eco_clock_pins: %s, %d register pairs, arrival %.1f ps at SS and %.1f at FF, worst pair skew %.1f at SS and %.1f at FF" \
           $pin_name [llength $pairs] $base_ss $base_ff [lindex $cost 1] [lindex $cost 2]]
+  # trial stages, then all taken out and the chosen count put in afresh:
+  # a net left between a kept stage and one taken out gets no routing
+  # guide from the incremental global route (found on the first run of
+  # this ECO, three pin nets unrouted)
+  set costs [list $cost]
+  set times [list [list $base_ss $base_ff]]
+  set buffers {}
   set stages 0
-  set shift {0.0 0.0}
-  while {$stages < $eco_pin_max_stages} {
-    set net [get_nets -of_objects $pin]
-    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-    if {[llength $driver] != 1} {
-      error "eco_clock_pins: [get_full_name $net] has no single driver"
-    }
-    set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-    set input [get_pins -quiet "[$driver_inst getName]/A"]
-    if {[llength $input] != 1} {
-      error "eco_clock_pins: [$driver_inst getName] is no buffer with an input A"
-    }
-    lassign [$driver_inst getLocation] x y
-    set stage [expr {$stages + 1}]
-    set buffer [insert_buffer -buffer_cell $eco_pin_cell -load_pins $input \
-      -location [list [expr {double($x) / $eco_pin_dbu}] [expr {double($y) / $eco_pin_dbu}]] \
-      -buffer_name eco_clock_pin_${carrier}_$stage -net_name eco_net_clock_pin_${carrier}_$stage]
-    if {[llength $buffer] != 1} {
-      error "eco_clock_pins: no stage inserted ahead of [$driver_inst getName]"
-    }
+  while {[llength $buffers] < $eco_pin_max_stages} {
+    set stage [expr {[llength $buffers] + 1}]
+    lappend buffers [eco_pin_insert $pin $carrier $stage]
     set new_ss [eco_pin_arrival $pin SS]
     set new_ff [eco_pin_arrival $pin FF]
     set new_cost [eco_pin_cost $rows $new_ss $new_ff]
-    if {[lindex $new_cost 0] >= [lindex $cost 0]} {
-      puts [format "eco_clock_pins: %s, stage %d (+%.1f ps at SS, +%.1f at FF) would give %.1f and %.1f, taken out" \
-              $pin_name $stage [expr {$new_ss - $base_ss}] [expr {$new_ff - $base_ff}] \
-              [lindex $new_cost 1] [lindex $new_cost 2]]
-      eco_pin_remove $buffer
-      set back [eco_pin_arrival $pin SS]
-      set last [expr {$base_ss + [lindex $shift 0]}]
-      if {abs($back - $last) > 0.5} {
-        error [format "eco_clock_pins: %s reads %.1f ps at SS with the stage taken out, not %.1f" $pin_name $back $last]
-      }
+    lappend costs $new_cost
+    lappend times [list $new_ss $new_ff]
+    puts [format "eco_clock_pins: %s, trial of %d stages (+%.1f ps at SS, +%.1f at FF): worst pair skew %.1f at SS and %.1f at FF" \
+            $pin_name $stage [expr {$new_ss - $base_ss}] [expr {$new_ff - $base_ff}] \
+            [lindex $new_cost 1] [lindex $new_cost 2]]
+    if {[lindex $new_cost 0] >= [lindex $costs $stages 0]} {
       break
     }
-    # the tap driver's input net is now the new stage's output
-    set new_net [sta::sta_to_db_net [get_nets -of_objects $input]]
-    $new_net setSigType CLOCK
-    set cost $new_cost
-    set shift [list [expr {$new_ss - $base_ss}] [expr {$new_ff - $base_ff}]]
     set stages $stage
+  }
+  foreach buffer [lreverse $buffers] {
+    eco_pin_remove $buffer
+  }
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set buffer [eco_pin_insert $pin $carrier $stage]
+    # the tap driver's input net is now the new stage's output
+    set output [[sta::sta_to_db_inst $buffer] findITerm Y]
+    [$output getNet] setSigType CLOCK
     incr eco_pin_count
   }
+  set cost [eco_pin_cost $rows [eco_pin_arrival $pin SS] [eco_pin_arrival $pin FF]]
   set after_ss [eco_pin_arrival $pin SS]
   set after_ff [eco_pin_arrival $pin FF]
   puts [format "eco_clock_pins: %s, %d stages, arrival %.1f -> %.1f ps at SS and %.1f -> %.1f at FF, worst pair skew %.1f at SS and %.1f at FF" \
@@ -280,7 +295,8 @@ puts "eco_clock_pins: $eco_pin_count delay stages"
 #    pair that each register reaches sets the floor: the largest of them
 #    over all such registers, which no stage count brings lower.
 # 2. Only registers whose worst pair is over that floor take stages, the
-#    fewest that bring it to the floor (0.5 ps of tolerance).
+#    fewest that bring it to the floor (0.5 ps of tolerance), by the
+#    costs measured on trial, put in afresh and measured again.
 #
 # So the worst pair across the pins falls as far as the top registers'
 # stages allow, with as few stages as that needs. Setup and hold of the
@@ -355,30 +371,29 @@ set eco_reg_count 0
 set eco_reg_registers 0
 foreach name [dict keys $eco_reg_trials] {
   set clock [get_pins $name]
-  set rows [dict get $eco_top_rows $name]
+  set costs [dict get $eco_reg_trials $name]
+  set first [lindex $costs 0]
   set base_ss [eco_pin_arrival $clock SS]
   set base_ff [eco_pin_arrival $clock FF]
-  set cost [eco_reg_cost $rows $base_ss $base_ff]
-  set first $cost
   set stages 0
-  while {[lindex $cost 0] > $eco_reg_floor + 0.5 && $stages < $eco_reg_max_stages} {
-    set buffer [eco_reg_insert $clock]
-    set new_cost [eco_reg_cost $rows [eco_pin_arrival $clock SS] [eco_pin_arrival $clock FF]]
-    if {[lindex $new_cost 0] >= [lindex $cost 0] - 0.5} {
-      eco_pin_remove $buffer
-      break
-    }
-    set new_net [sta::sta_to_db_net [get_nets -of_objects $clock]]
-    $new_net setSigType CLOCK
-    set cost $new_cost
+  while {[lindex $costs $stages 0] > $eco_reg_floor + 0.5 && $stages < $eco_reg_max_stages
+         && [lindex $costs [expr {$stages + 1}] 0] < [lindex $costs $stages 0] - 0.5} {
     incr stages
+  }
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set buffer [eco_reg_insert $clock]
+    [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
     incr eco_reg_count
   }
+  # A net that a stage went onto or came off is timed from then on with
+  # the placement's estimate in place of the extraction, so a register
+  # can read a little differently from its trial.
+  set cost [eco_reg_cost [dict get $eco_top_rows $name] [eco_pin_arrival $clock SS] [eco_pin_arrival $clock FF]]
   if {$stages > 0} {
     incr eco_reg_registers
-    puts [format "eco_clock_pins: %s, %d stages, arrival %.1f -> %.1f ps at SS and %.1f -> %.1f at FF, worst pair skew %.1f -> %.1f at SS and %.1f -> %.1f at FF" \
+    puts [format "eco_clock_pins: %s, %d stages, arrival %.1f -> %.1f ps at SS and %.1f -> %.1f at FF, worst pair skew %.1f -> %.1f at SS and %.1f -> %.1f at FF (%.1f on trial)" \
             $name $stages $base_ss [eco_pin_arrival $clock SS] $base_ff [eco_pin_arrival $clock FF] \
-            [lindex $first 1] [lindex $cost 1] [lindex $first 2] [lindex $cost 2]]
+            [lindex $first 1] [lindex $cost 1] [lindex $first 2] [lindex $cost 2] [lindex $costs $stages 0]]
   }
 }
 puts "eco_clock_pins: $eco_reg_count delay stages on $eco_reg_registers top registers"
