@@ -18,18 +18,20 @@ design in the REOC design specification.
 
 Each partition is 249.534 x 93.96 um (R44). The eight are stacked north to
 south, carrier 0 at the south end, all R0, with channels of 11.88 um between
-them (R45).
+them (R46).
 
 Both levels of both revisions are routed, extracted and run through the
-sign-off command in release run R45. The top is built by
-``make signoff`` on the routed partition's hand-off views from its
-synthesis on. Both levels of both revisions give SIGNOFF PASS; revision
-B's partition is an ECO on the R45 partition, and revision B's top is
-R45's top with revision B's partition views (section 8.3). Flat timing
-across the partition pins passes setup and hold in both revisions on
-R45, and the crossing skew between
-the levels fails (section 10). Run numbers refer to the REOC run table.
-Figures that name an earlier run than R45 were not read again on R45.
+sign-off command in release run R46. The top is built by ``make
+signoff`` on the routed partition's hand-off views from its synthesis
+on; in R46 the partition's layout is R45's, kept by its keys, and the
+top's stages from its routed ECO on ran again. Both levels of both
+revisions give SIGNOFF PASS; revision B's partition is an ECO on the
+base partition, and revision B's top is R46's top with revision B's
+partition views (section 8.3). Flat timing across the partition pins
+passes setup and hold in both revisions on R46, and the crossing skew
+between the levels fails (section 10). Run numbers refer to the REOC run
+table. Figures that name an earlier run than R46 were not read again on
+R46.
 Figures on SRAM paths rest on the kit's typical-only SRAM view and are
 estimates. The open items are listed in section 10.
 
@@ -137,10 +139,15 @@ file and delays the top registers on partition paths to the mean arrival at
 the partition clock pins plus that figure, so that both ends of a path
 across a partition pin see the same clock. With a partition view that has
 no such file (the placed or the globally routed partition), the top takes
-the middle of the view's clock tree path instead. The top's routed ECO
-then adds zero to two BUFx2 stages ahead of each partition's clock pin
-(carriers 0 to 7: 1, 1, 2, 2, 0, 0, 1, 1), chosen from the flat timing
-of the previous top, so that the partitions' registers meet the top's.
+the middle of the view's clock tree path instead. The routed partition's
+hand-off also lists each port register with its port and its early and
+late clock arrival (``reoc_part_port_registers_SS.txt``, ``_TT`` and
+``_FF``). From those lists and its own extraction, the top's routed ECO
+puts zero or more ``BUFx2`` stages ahead of each partition's clock pin
+(R46: carriers 0 to 7 take 0, 0, 0, 1, 0, 0, 1 and 1), the count that
+gives the smallest worst register pair across that partition's pins at
+SS and FF, and then one stage ahead of the clock pins of the top
+registers whose pairs stay the furthest apart (73 in R46).
 The top's hand-off gives the mean clock arrival at its own port
 registers in the same way (``reoc_top_port_clock_SS.txt``, ``_TT`` and
 ``_FF``), one line for ``clk_core`` and one for ``pclk``, and the chip
@@ -158,24 +165,23 @@ Figure                                       Value (ps)                Run
 ===========================================  ========================  ====
 Partition registers, min / mean / max, SS    175.6 / 217.1 / 259.2     R45
 Partition registers, min / mean / max, FF    124.2 / 162.9 / 196.9     R45
-Partition insertion, SS (limit 250)          239.0                     R45
-Partition port registers, SS (273)           201.3 to 239.0            R45
-Top port registers, ``clk_core``, mean, SS   616.2 (1,467 registers)   R45
-Top port registers, ``clk_core``, mean, FF   401.9 (1,467 registers)   R45
-Flat pair across a pin, SS (limit 30)        63.4                      R45
-Flat pair across a pin, FF (limit 30)        67.0                      R45
+Partition insertion, SS (limit 250)          239.0                     R46
+Partition port registers, SS (273)           201.3 to 239.0            R46
+Top port registers, ``clk_core``, mean, SS   617.4 (1,467 registers)   R46
+Top port registers, ``clk_core``, mean, FF   402.5 (1,467 registers)   R46
+Flat pair across a pin, SS (limit 30)        48.9                      R46
+Flat pair across a pin, FF (limit 30)        44.5                      R46
 ===========================================  ========================  ====
 
-The worst flat pair is the partition's ``u_readout.mask_valid`` against
-the top's ``u_mask_stage.mask_valid`` at SS and ``u_readout.mask_word[15]``
-against ``u_mask_stage.mask_word[15]`` at FF, both in carrier 2 (R45). The
-partition's port registers spread by 37.6 ps at SS on their own, and the
-partitions' registers start 52 ps apart at SS from carrier to carrier
-(R45). On run R37b the pairs of one
-partition spread over 46 to 82 ps at SS and 43 to 51 ps at FF, with the
-partitions' registers before the top's at SS and after them at FF, so no
-delay on a partition's clock pin brings every pair within 30 ps. Setup
-and hold across the pins are met in flat timing (section 5).
+The worst flat pair is the partition's ``u_readout.mask_word[70]``
+against the top's ``u_mask_stage.mask_word[70]`` in carrier 5 at SS, the
+partition's register first, and ``u_readout.mask_word[36]`` against
+``u_mask_stage.mask_word[36]`` in carrier 2 at FF, the partition's
+register last (R46). The partition's port registers spread by 37.6 ps
+at SS on their own, and their pairs come later at FF, against the top's
+registers, than at SS, so no delay on a partition's clock pin brings
+every pair within 30 ps. Setup and hold across the pins are met in flat
+timing (section 5).
 
 3.2 APB
 -------
@@ -304,19 +310,20 @@ budgeted by the chip.
 
 Power is taken by the sign-off command at TT on the activity of the
 testbench's ``workload`` run. The following table gives the figures of
-release run R44.
+release run R46.
 
 =========================================  ===========  ====
 Level                                      Power (mW)   Run
 =========================================  ===========  ====
-``reoc_part``, one partition               53.2         R44
-``reoc_top`` with its eight partitions     440.0        R44
+``reoc_part``, one partition               53.6         R46
+``reoc_top`` with its eight partitions     443.2        R46
 =========================================  ===========  ====
 
 For IR each ``fakeram_256x128`` macro is taken at 4.5 mW and each
 ``fakeram_256x64`` at 2.5 mW, 184 mW for the 48 macros. In sign-off the
-partition's worst rail drops 0.64% (R44, limit 0.8%; 0.55% for revision B),
-and the top's 0.53% on VSS and 0.41% on VDD (R44, limit 2.2%).
+partition's worst rail drops 0.69% (R46, limit 0.8%; 0.58% for revision B),
+and the top's 0.62% on VSS and 0.45% on VDD (R46, limit 2.2%; 0.61% and
+0.45% for revision B).
 
 7.2 Supply pins
 ---------------
@@ -456,14 +463,15 @@ run through the partition. Its sign-off run compares the database with
 the base top's, written as DEF, under ``[frozen]``.
 
 Revision B's testbench, coverage and mutants pass on both levels (run
-record "R18 to R21", section 6). On the R45 partition the ECO adds 48
+record "R18 to R21", section 6). On the base partition the ECO (run in
+R45, kept by its keys in R46) adds 48
 cells and one flop (104 cells added, moved or resized with fill), hangs
 the register on ``clknet_leaf_12_clk_core_regs`` (35.4 ps of clock edge
 at SS, 18.8 um away), keeps the wires of all but 47 of the 30,304 routed
 nets, routes to 0 markers, and is proved equivalent to the patched RTL.
 Its whole sign-off run gives SIGNOFF PASS, with setup at SS +114.6 ps,
 hold at FF +9.0 ps and clock slew 50.2 ps at TT, and so does revision
-B's top, with setup +40.6 ps and hold +5.0 ps (R45).
+B's top, with setup +30.0 ps and hold +5.4 ps (R46).
 
 9. Test
 =======
@@ -508,7 +516,7 @@ before the next rising edge.
 10. Open items
 ==============
 
-Both levels of both revisions give SIGNOFF PASS on release run R45. The own checks that
+Both levels of both revisions give SIGNOFF PASS on release run R46. The own checks that
 miss stand in ``signoff/pending`` with their latest figure and the run
 that gave it, and that list, not this document, is kept current.
 
@@ -516,10 +524,10 @@ The following items concern integration directly and are not sign-off
 items.
 
 - The crossing skew between the levels. The worst register pair across a
-  partition pin is 63.4 ps apart at SS and 67.0 ps at FF (66.9 ps in
-  revision B; R45 with eight partition copies), against 30 ps (section
-  3.1). Setup and hold across the pins are met on R45 in both revisions.
+  partition pin is 48.9 ps apart at SS and 44.5 ps at FF, in both
+  revisions (R46 with eight partition copies), against 30 ps (section
+  3.1). Setup and hold across the pins are met on R46 in both revisions.
 - The partition's port registers spread by 37.6 ps at SS against 30 ps;
-  its clock insertion, 239.0 ps, meets 250 ps (R45).
+  its clock insertion, 239.0 ps, meets 250 ps (R46).
 - The top's routed ECO routes every signal net again. Only the change
   ECO keeps the wires of untouched nets (section 8.3).

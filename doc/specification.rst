@@ -48,24 +48,24 @@ The following table gives the targets that size the design and the figures
 measured so far. Rn are the runs of the REOC run table, and the workload is
 the top-level testbench's ``workload`` run. Slacks are on extracted
 parasitics of the routed databases. Figures that name an earlier run than
-R45 were not read again on R45.
+R46 were not read again on R46.
 
 =========================================  ==============  ===========================  =============
 Figure                                     Target          Measured                     Source
 =========================================  ==============  ===========================  =============
-``clk_core`` setup at SS, partition        WNS >= 0        +114.1 ps (sign-off)         R45
-``clk_core`` hold at FF, partition         WNS >= 0        +8.8 ps (sign-off)           R45
-``clk_core`` setup at SS, top              WNS >= 0        +40.6 ps (sign-off)          R45
-``clk_core`` hold at FF, top               WNS >= 0        +5.0 ps (sign-off)           R45
-Request latency, top pins to top pins      9 cycles        8 cycles                     R45, workload
-Compile of a twelve-pattern slot           799 cycles      767 cycles                   R45, workload
-Readout rate per carrier                   1 word/cycle    1.000 word/cycle             R45, workload
-Cells of one partition                     about 27,000    25,255 synthesized,          R45
+``clk_core`` setup at SS, partition        WNS >= 0        +114.1 ps (sign-off)         R46
+``clk_core`` hold at FF, partition         WNS >= 0        +8.8 ps (sign-off)           R46
+``clk_core`` setup at SS, top              WNS >= 0        +30.0 ps (sign-off)          R46
+``clk_core`` hold at FF, top               WNS >= 0        +5.4 ps (sign-off)           R46
+Request latency, top pins to top pins      9 cycles        8 cycles                     R46, workload
+Compile of a twelve-pattern slot           799 cycles      767 cycles                   R46, workload
+Readout rate per carrier                   1 word/cycle    1.000 word/cycle             R46, workload
+Cells of one partition                     about 27,000    25,255 synthesized,          R46
                                                            29,614 routed
-Cells of the top's own logic               about 12,000    20,036 routed                R45
+Cells of the top's own logic               about 12,000    20,137 routed                R46
 =========================================  ==============  ===========================  =============
 
-With the eight partitions, 256,948 cells are routed (R45) against the
+With the eight partitions, 257,049 cells are routed (R46) against the
 228,000 of the estimate, with 48 SRAM macros. The hold buffers of the top
 come from its registers on partition paths, which are clocked at the pin
 arrival plus the partition's own insertion (section 5), against port
@@ -633,18 +633,28 @@ the partition pins arrive at 466 to 495 ps at SS and those registers at
 575 to 645 ps, 123 ps after the pins on average against the view's 177 ps,
 which leaves hold misses at the partition pins.
 
-The routed top's ECO then puts zero to two ``BUFx2`` stages ahead of each
-partition pin's tap driver (carriers 0 to 7: 1, 1, 2, 2, 0, 0, 1, 1), so
-that the partitions' registers meet the top's in flat timing. The counts
-come from the flat timing of run R35, which clocked the top's registers
-on partition paths 35 ps after the partitions' port registers at SS and
-level with them at FF, with the clock at the partition pins between 373
-and 418 ps. Flat setup and hold across the pins are met in both
-revisions, and the worst register pair across a pin is 63.4 ps apart at
-SS and 67.0 ps at FF (R45), with the partitions' registers starting 52 ps
-apart at SS from carrier to carrier behind those fixed stages. On run R37b the pairs of one partition spread over 46 to 82 ps,
-and their centre moves by 20 to 35 ps between SS and FF, so the 30 ps
-target is not met by any delay on the pins.
+The routed top's ECO then sets the clock delay across the pins
+(``flow/reoc_top/eco_clock_pins.tcl``). The routed partition's hand-off
+lists each port register with its port and its early and late clock
+arrival at SS and FF. For each partition pin, the ECO pairs those
+registers with the top registers at the other end of the pin's paths and
+reads every pair's skew at SS and FF on the routed top's extraction. It
+tries ``BUFx2`` stages one at a time ahead of the pin's tap driver and
+keeps the count that gives the smallest worst pair over the two corners
+(R46: carriers 0 to 7 take 0, 0, 0, 1, 0, 0, 1 and 1 stages). The
+partition's port registers come later at FF, against the top's
+registers, than at SS, and one pin's pairs span up to 60 ps at SS, so no
+delay on a pin brings every pair within 30 ps. Each top register whose
+worst pair is then over 30 ps is tried with one and two ``BUFx2`` stages
+ahead of its clock pin. The largest worst pair that no register's stages
+lower sets a floor, and only the registers over it take stages (R46:
+1,402 registers over 30 ps, a floor of 43.6 ps on the ECO's estimate at
+carrier 5's ``u_mask_stage.mask_word[70]``, 73 registers with one stage
+each). Flat setup and hold across the pins are met in both revisions,
+and the worst register pair across a pin is 48.9 ps apart at SS (carrier
+5, ``u_readout.mask_word[70]`` against ``u_mask_stage.mask_word[70]``)
+and 44.5 ps at FF (carrier 2, ``u_readout.mask_word[36]``), against 30
+ps (R46).
 
 The partition's tree is built in three parts. Each of the 110 clock gates
 of the RTL is cloned, before the tree is built, into gates that each drive

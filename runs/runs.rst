@@ -90,6 +90,8 @@ R45    13fa27a  reoc_part  Vt touch-up  +114.1  0         +8.8   0         0    
 R45    13fa27a  reoc_part  change ECO   +114.6  0         +9.0   0         0    --        r21_release_run_r45 (12)
 R45    13fa27a  reoc_top   global rte   +30.3   0         +5.0   0         --   --        r21_release_run_r45
 R45    13fa27a  reoc_top   touch-up     +40.6   0         +5.0   0         0    3,228     r21_release_run_r45 (12)
+R46    89e74fc  reoc_top   routed ECO   +30.0   --        +2.9   --        0    --        r22_release_run_r46 (3)
+R46    89e74fc  reoc_top   touch-up     +30.0   0         +5.4   0         0    3,235     r22_release_run_r46 (12)
 =====  =======  =========  ===========  ======  ========  =====  ========  ===  ========  ================================
 
 (1) from a global route of the placed database, run as a probe.
@@ -151,6 +153,10 @@ session; its partitions repeated R30 and R38 to the last digit, and its
 top, which differs from R42's in the names of 755 hold buffers from
 the clock-tree stage on, had not ended its sign-off when the session
 landed its work.
+R46 is a whole ``make signoff`` run in the working folder at 89e74fc,
+with the partition's layout stages kept from R45 by their keys; its
+first start, at c203c85, failed in the top's routed ECO and was stopped
+(record, section 3).
 
 
 2. Stage reached
@@ -169,6 +175,9 @@ but 18 nets, routes to 0 markers and gives SIGNOFF PASS for revision
 B's partition; revision B's top, R42's top with R38's views, gives
 SIGNOFF PASS. Earlier change ECOs left markers with kept wires (R29,
 R31, R33) or routed the whole partition again (R34, R36).
+Release run R46, with the top's clock ECO set from the routed
+partition's port-register arrivals, gives SIGNOFF PASS on both levels of
+both revisions, and its crossing skew is 48.9 ps at SS and 44.5 ps at FF.
 Figures from R10 on rest on extracted parasitics, and the SRAM paths rest
 on typical-only views and are estimates.
 

@@ -34,34 +34,34 @@ reoc_part_revb,wire_length_um,262322
 reoc_top,bench_compile_cycles,767
 reoc_top,bench_readout_words_per_cycle,1
 reoc_top,bench_request_latency_cycles,8
-reoc_top,cell_area_um2,2826.55
+reoc_top,cell_area_um2,2833.91
 reoc_top,core_area_um2,238826
 reoc_top,die_area_um2,239893
 reoc_top,excepted_endpoints,320
 reoc_top,exceptions,12
-reoc_top,hold_slack_ns,0.00501
+reoc_top,hold_slack_ns,0.005403
 reoc_top,max_delays_ns,0.9433
 reoc_top,multicycles,19
 reoc_top,period_ns,0.9433
-reoc_top,power_mw,443.087
-reoc_top,setup_slack_ns,0.040552
+reoc_top,power_mw,443.175
+reoc_top,setup_slack_ns,0.030001
 reoc_top,synth_cells,13961
 reoc_top,timed_endpoints,18394
-reoc_top,wire_length_um,255044
+reoc_top,wire_length_um,255049
 reoc_top_revb,bench_compile_cycles,767
 reoc_top_revb,bench_readout_words_per_cycle,1
 reoc_top_revb,bench_request_latency_cycles,8
-reoc_top_revb,cell_area_um2,2826.55
+reoc_top_revb,cell_area_um2,2833.91
 reoc_top_revb,core_area_um2,238826
 reoc_top_revb,die_area_um2,239893
 reoc_top_revb,excepted_endpoints,320
 reoc_top_revb,exceptions,12
-reoc_top_revb,hold_slack_ns,0.00501
+reoc_top_revb,hold_slack_ns,0.005403
 reoc_top_revb,max_delays_ns,0.9433
 reoc_top_revb,multicycles,19
 reoc_top_revb,period_ns,0.9433
-reoc_top_revb,power_mw,440.363
-reoc_top_revb,setup_slack_ns,0.040552
+reoc_top_revb,power_mw,440.452
+reoc_top_revb,setup_slack_ns,0.030001
 reoc_top_revb,synth_cells,13961
 reoc_top_revb,timed_endpoints,18522
-reoc_top_revb,wire_length_um,255044
+reoc_top_revb,wire_length_um,255049

@@ -14,39 +14,42 @@ distributor.
 
 ## Release state
 
-Release run R45 (`make signoff` with `REOC_RECORD=1`, commit 13fa27a,
-record `runs/r21_release_run_r45.rst`) gives SIGNOFF PASS on both levels
+Release run R46 (`make signoff` with `REOC_RECORD=1`, commit 89e74fc,
+record `runs/r22_release_run_r46.rst`) gives SIGNOFF PASS on both levels
 of both revisions. The design is not signed off, because three own checks
-miss (below). It follows R44 with the partition's routed clock ECO
-mended (insertion and port registers), revision B's change ECO hanging
-its new register on the leaf with the fastest clock edge, and the top's
-scan links turned at corner buffers where a partition separates them.
-The partition's layout stages, from R44's detailed route on, had been
-run by the same make targets in the same folder before the command
-started, which kept them by the content of their inputs; the top's
-layout and every sign-off and own check ran in the command. The figures
-in `runs/signoff.csv` are R45's.
+miss (below). It follows R45 with the top's routed clock ECO choosing the
+delay stages on the partitions' clock pins, and on top registers across
+the pins, from the routed partition's port-register arrivals and the
+top's extraction, in place of fixed counts. The partition's layout
+stages, R45's, were kept by the content of their inputs (the layout of
+commit 13fa27a); its hand-off views were written again with the new
+port-register lists. The top's layout from its routed ECO on, and every
+sign-off and own check, ran in the command. The figures in
+`runs/signoff.csv` are R46's.
 
 | Level | Revision | Sign-off | Setup at SS | Hold at FF | IR drop, worst rail |
 |---|---|---|---|---|---|
 | `reoc_part` | A | SIGNOFF PASS | +114.1 ps | +8.8 ps | 0.69% |
-| `reoc_top` | A | SIGNOFF PASS | +40.6 ps | +5.0 ps | 0.61% |
+| `reoc_top` | A | SIGNOFF PASS | +30.0 ps | +5.4 ps | 0.62% |
 | `reoc_part` | B | SIGNOFF PASS | +114.6 ps | +9.0 ps | 0.58% |
-| `reoc_top` | B | SIGNOFF PASS | +40.6 ps | +5.0 ps | 0.60% |
+| `reoc_top` | B | SIGNOFF PASS | +30.0 ps | +5.4 ps | 0.61% |
 
 Revision A is the base design. Revision B is the change order, which
 limits the rate-match override to the scheduled PDSCH symbols: a patch
-set in `eco/` and an ECO script on the routed base partition. In R45 it
-added 48 cells and one flop (104 cells added, moved or resized with fill,
-against a limit of 200), kept the wires of all but 47 of the 30,304
-routed nets and was proved equivalent to the patched RTL. Its top is
-R45's top database with revision B's partition views.
+set in `eco/` and an ECO script on the routed base partition. Its ECO,
+run in R45 and kept by its keys in R46, added 48 cells and one flop (104
+cells added, moved or resized with fill, against a limit of 200), kept
+the wires of all but 47 of the 30,304 routed nets and was proved
+equivalent to the patched RTL in R46. Its top is R46's top database with
+revision B's partition views.
 
 Open, each in `signoff/pending` with its figure and cause, all own
-checks: the crossing skew between the levels (63.4 ps at SS and 67.0 ps
-at FF against 30), the partition's port-register spread (37.6 ps against
-30; its clock insertion, 239.0 ps, meets 250) and the partition's aspect
-ratio (2.66:1 against about 3:1). Release 1.0 (commit 9c2a9c5) was the
+checks: the crossing skew between the levels (48.9 ps at SS and 44.5 ps
+at FF against 30; R45 63.4 and 67.0 ps, the figures listed before R44
+48.2 and 55.9 ps, so SS stays 0.7 ps over its listed figure), the
+partition's port-register spread (37.6 ps against 30; its clock
+insertion, 239.0 ps, meets 250) and the partition's aspect ratio (2.66:1
+against about 3:1). Release 1.0 (commit 9c2a9c5) was the
 earlier RTL's layout (runs R30, R38 and R42).
 
 The RTL was frozen at commit c868e05. Commits 814806c (a strobe one
@@ -60,23 +63,23 @@ Each figure names the run that produced it (runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Partition setup at SS | 943.3 ps, WNS >= 0 | +114.1 ps, sign-off (SIGNOFF PASS); revision B +114.6 ps | R45 |
-| Partition hold at SS, TT, FF | >= 0 | sign-off: +19.4, +13.9 and +8.8 ps in both modes (the threshold-voltage touch-up swapped no cell) | R45 |
-| Top setup at SS, hold at FF | >= 0 | sign-off: setup +40.6 ps, hold +5.0 ps (SIGNOFF PASS in both revisions) | R45 |
-| Flat timing across the levels | >= 0 | revision A: setup +114.1 ps inside, +26.5 ps across the pins, +40.6 ps on top paths at SS; hold +8.9, +3.8 and +5.0 ps at FF (`make flat-timing`, eight partition copies with their own SPEF, SRAMs derated by 10%). Revision B: setup +114.6, +33.3 and +40.6 ps; hold +9.0, +3.8 and +5.0 ps | R45 |
+| Partition setup at SS | 943.3 ps, WNS >= 0 | +114.1 ps, sign-off (SIGNOFF PASS); revision B +114.6 ps | R46 |
+| Partition hold at SS, TT, FF | >= 0 | sign-off: +19.4, +13.9 and +8.8 ps in both modes (the threshold-voltage touch-up swapped no cell) | R46 |
+| Top setup at SS, hold at FF | >= 0 | sign-off: setup +30.0 ps, hold +5.4 ps; revision B +30.0 ps and +5.4 ps (SIGNOFF PASS in both revisions) | R46 |
+| Flat timing across the levels | >= 0 | revision A: setup +114.1 ps inside, +24.0 ps across the pins, +30.0 ps on top paths at SS; hold +8.9, +5.3 and +5.4 ps at FF (`make flat-timing`, eight partition copies with their own SPEF, SRAMs derated by 10%). Revision B: setup +114.6, +33.2 and +30.0 ps; hold +9.0, +5.3 and +5.4 ps | R46 |
 | Compile of a twelve-pattern slot | <= 799 cycles | 767 cycles (`bench_compile_cycles`) | bench |
-| Request to mask word | <= 9 cycles | 8 cycles (bench); 8 register stages in the routed netlists of both revisions (`make measure-latency`) | bench, R45 |
+| Request to mask word | <= 9 cycles | 8 cycles (bench); 8 register stages in the routed netlists of both revisions (`make measure-latency`) | bench, R46 |
 | Readout rate | >= 1.0 word per cycle per carrier | 1.000 (`bench_readout_words_per_cycle`) | bench |
 | Partition cells | about 27,000 | 25,255 synthesized, 29,614 routed (25,296 synthesized in revision B) | R45 |
-| Top cells (own) | about 12,000 | 13,988 synthesized, 20,036 routed (flow report); 503 cells added or resized in the routed ECO | R45 |
-| Partition utilization | 52% (routed) | 52.66% (`make measure-utilization`) | R45 |
+| Top cells (own) | about 12,000 | 13,988 synthesized, 20,137 routed (flow report); 604 cells added or resized in the routed ECO | R46 |
+| Partition utilization | 52% (routed) | 52.66% (`make measure-utilization`) | R46 |
 | Partition outline | about 3:1 | 249.534 x 93.96 um, 23,446 um2 (2.66:1); a 3:1 trial lost 70 ps of setup | R18, R19 |
-| Partition clock insertion | <= 250 ps | 239.0 ps to the latest sink at SS (`make measure-clock`; R44 278.6 ps) | R45 |
-| Skew on port paths | <= 30 ps | 37.6 ps over 273 port registers at SS (`make measure-clock`; R44 62.8 ps, the earlier RTL's layout R30 42.7 ps; sign-off's own window of 47.2 ps about the mean passes at 39.3 ps); flat across the levels 63.4 ps at SS and 67.0 ps at FF (66.9 ps in revision B), not met | R45 |
-| Top channels | <= 12 um | 11.88 um (`make measure-channels`); top die 282.96 x 847.8 um | R45 |
-| Routing layers | partition M6, top M7, supply pins included | partition signals and supply to M6, top signals to M7 and its supply pins on M7 straps (no M8 or M9), 0 router markers each | R45 |
-| SLVT share | <= 25% of cells | 3.07% of the design's cells (`make measure-slvt`) | R45 |
-| Static IR drop | 0.8% partition, 2.2% top | partition 0.69% on the worst rail (0.58% in revision B); top 0.61% on VSS and 0.45% on VDD (0.60% and 0.45% in revision B), each rail fed over its M7 pins (sign-off) | R45 |
+| Partition clock insertion | <= 250 ps | 239.0 ps to the latest sink at SS (`make measure-clock`; R44 278.6 ps) | R46 |
+| Skew on port paths | <= 30 ps | 37.6 ps over 273 port registers at SS (`make measure-clock`; R44 62.8 ps, the earlier RTL's layout R30 42.7 ps; sign-off's own window of 47.2 ps about the mean passes at 39.3 ps); flat across the levels 48.9 ps at SS and 44.5 ps at FF in both revisions (R45 63.4 and 67.0 ps; listed before R44 48.2 and 55.9 ps), not met | R46 |
+| Top channels | <= 12 um | 11.88 um (`make measure-channels`); top die 282.96 x 847.8 um | R46 |
+| Routing layers | partition M6, top M7, supply pins included | partition signals and supply to M6, top signals to M7 and its supply pins on M7 straps (no M8 or M9), 0 router markers each | R46 |
+| SLVT share | <= 25% of cells | 3.07% of the design's cells (`make measure-slvt`) | R46 |
+| Static IR drop | 0.8% partition, 2.2% top | partition 0.69% on the worst rail (0.58% in revision B); top 0.62% on VSS and 0.45% on VDD (0.61% and 0.45% in revision B), each rail fed over its M7 pins (sign-off) | R46 |
 
 ## Running
 
@@ -122,9 +125,10 @@ Once the partition is routed, its sign-off, revision B's partition and
 the partition-only checks run beside the top's layout; once the top is
 routed, the checks across the levels run beside the base top's
 sign-off, and revision B's top sign-off starts beside it when they have
-ended. Each step prints the time it ended. In R45 the partition's
-layout had run before the command; in the command the top's layout took
-56 min beside 76 min of partition steps, and the whole command 2 h 54 min. Every layout stage is kept by the content of its
+ended. Each step prints the time it ended. In R46 the partition's
+layout was kept from R45 by its keys; in the command the top's layout,
+from its routed ECO on, took 39 min beside the partition steps,
+and the whole command 2 h 54 min. Every layout stage is kept by the content of its
 inputs, so a second `make signoff` in the same folder redoes only what
 changed or did not end. The stage keys hold absolute paths, so a build
 folder must not be reached through another path (a link) by a second
@@ -138,6 +142,9 @@ skips it), touched up for its last hold endpoints with no wire changed
 built on those views from its synthesis on, and its sign-off reads the
 same views. The top's routed ECO (`ECO_TOP=1`, the default) puts
 repeaters on long nets and delay stages on the partitions' clock pins
+and on top registers across the pins, chosen from the routed
+partition's port-register arrivals (`reoc_part_port_registers_*.txt`
+beside its views) and the top's extraction
 (`flow/reoc_top/eco_slew.tcl`, `flow/reoc_top/eco_clock_pins.tcl`),
 repairs hold on paths into partition pins to 10 ps more margin than
 the rest (`ECO_TOP_PIN_HOLD_MARGIN`, a larger hold uncertainty at the
@@ -187,7 +194,7 @@ LEVEL is `reoc_part` or `reoc_top`.
 | `reports/signoff.json` | the sign-off run's report with its verdict |
 
 The hand-off is collected by `make handoff` from the sign-off runs of
-release run R45 (both levels of both revisions), whose figures are in
+release run R46 (both levels of both revisions), whose figures are in
 `runs/signoff.csv`. Each SDC file is written from the repository's mode
 file on the routed database of its level and corner
 (`flow/lib/write_handoff_sdc.tcl`): the sourced files are inlined, and
